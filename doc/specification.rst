@@ -1,0 +1,369 @@
+Wivenhoe-LMU specification
+==========================
+
+Wivenhoe-LMU measures the uplink time difference of arrival of one GSM burst at
+four remote sites. For each job it captures a window of the burst's channel from
+every site, correlates each window with a replica of the burst, finds the leading
+edge of each correlation and reports the arrivals and the six site-pair
+differences. The block is one flat level, ``lmu``, in ASAP7 at a core clock of
+1.35 GHz (740.7 ps), with 42 SRAM macros.
+
+The ports, registers, report format and reset behaviour are given in the
+interface specification (doc/interface.rst). This document gives the function,
+the numeric definitions that the reference model and the RTL share bit for bit,
+the units, the floorplan and the clocking.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 24 (accepted: 12, 14, 15, 16, 18, 21, 24, 29)
+     - complex correlator lanes, in ``lmu_pkg``
+   * - ``WINDOW``
+     - 1,024
+     - samples captured per site and job
+   * - ``REPLICA_SAMPLES``
+     - 592
+     - replica samples (148 symbols at 4 samples per symbol)
+   * - ``LAGS``
+     - 144
+     - correlation lags and bins, 0 to 143
+   * - ``GAIN_TAPS``
+     - 17
+     - autocorrelation gains g(0) to g(16)
+
+A site takes G = ceil(144 / LANES) lag groups. Only lane counts that lower G are
+accepted, because the others cost area without throughput.
+
+Data flow
+---------
+
+Samples enter on the west sample bus, one per cycle at most, tagged with a site
+and a channel. Every sample leaves on the east sample bus exactly four cycles
+later. A copy goes to the capture unit, which writes the samples of each active
+job's channel into that job's capture buffer. The replica unit turns the job's
+148 burst bits into a 592-sample replica and its autocorrelation gains. Once a
+job's capture and replica are complete, the correlator correlates each site's
+window with the replica and writes 144 complex bins per site into a bin buffer.
+The leading-edge engine then works on the bins site by site, computes the four
+arrivals and the six differences, and hands a report to the formatter, which
+sends it on the report stream.
+
+Job slots and buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+A window lasts 1,024 sample periods (945 us), longer than a timeslot (577 us),
+so two jobs can capture at the same time. There are two job slots. Slot s owns
+capture buffer s, replica bank s and a job record (channel, job id, start time,
+deadline, Ts, thr, min_peak, burst bits, window stamps and site flags).
+
+Jobs are accepted in the order in which descriptors arrive, and every later
+step keeps that order. A descriptor is taken from the host interface when a
+slot is free. The replica unit builds one replica at a time, oldest job first.
+The correlator takes the oldest job whose capture and replica are both complete,
+provided that a bin buffer is free. When the correlator finishes a job, the job
+passes to the leading-edge engine as soon as the engine is idle: the job record,
+the window stamps, site flags, per-site shifts and gains g(0) to g(16) are copied
+into the engine, and the slot is released in the same cycle. The bin buffer is
+released when the engine has handed the report to the formatter.
+
+A macro has one user at a time. The job controller never gives a capture buffer
+to the correlator while it is being written, and never gives a bin buffer to the
+correlator while the leading-edge engine holds it.
+
+Timebase
+~~~~~~~~
+
+The timebase holds a 64-bit count of core_clk cycles. The count is zero in the
+first cycle after the core reset is released and increases by one every cycle.
+core_rst_n passes a three-flop synchroniser, so when core_rst_n rises between
+two clock edges, the count is n in the cycle that begins at the (n + 3)th rising
+edge after it.
+
+pps is sampled by a three-flop synchroniser. Its rising edge is detected in the
+cycle in which the third flop holds 1 and did not in the cycle before, that is
+the cycle that begins at the third rising edge after pps rises. In that cycle
+the count is copied to the pps stamp. If a load value is armed, the count takes
+the load value at the end of that cycle, so it reads the load value in the next
+cycle, and the arm is cleared. Otherwise the count increases as usual.
+
+A load value reaches the core by its own handshake, which the core completes at
+once whatever the state of the job slots. A second load that arrives before the
+pps replaces the armed value.
+
+A load that takes effect ends every job that has stamped at least one window
+and has not finished its capture. Such a job captures nothing more, is
+correlated on no site, and is reported with all four missing flags set, its
+late flags clear and the load flag set. A job that has stamped nothing yet goes
+on, and compares its start time and deadline with the loaded count.
+
+Capture
+~~~~~~~
+
+The sample time of a sample is the count in the cycle in which the sample is on
+the west bus with sin_valid high. A job in slot s captures, for each site, the
+first 1,024 samples of its channel whose sample time is at or after the job's
+start time and before its deadline. Sample n of site i goes to bank n / 256 of
+site i in capture buffer s, at word n mod 256. When both slots capture the same
+channel, one sample is written to both buffers in the same cycle.
+
+The window stamp ts(i) of a site is the sample time of its first captured
+sample. A site is late when (ts(i) - start) x 65,536 > Ts, with Ts in the
+descriptor's fixed-point format. Capture of a job ends when every site holds
+1,024 samples, or in the first cycle whose count is at or after the deadline. A
+site with fewer than 1,024 samples at that point is missing. A missing site
+that captured no sample has a window stamp of zero. The start time and deadline
+are compared with the count as unsigned 64-bit numbers.
+
+Replica
+~~~~~~~
+
+The replica is a GMSK re-modulation (BT = 0.3, four samples per symbol) of the
+burst bits b(0) to b(147), where b(k) is bit k mod 32 of burst word k / 32.
+
+1. Differential encoding: d(k) = b(k) xor b(k-1) with b(-1) = 1, and
+   a(k) = 1 - 2 d(k). Outside 0 to 147, a(k) = +1.
+2. Phase, in units of 2 pi / 1,024, for sample n = 4m + j (m = 0 to 147, j = 0
+   to 3)::
+
+      P(n) = ( 256 * sum(a(k), k = 0 .. m-2)
+             + a(m-1) * T(j, +1) + a(m) * T(j, 0) + a(m+1) * T(j, -1) ) mod 1024
+
+   The table T(j, delta) = round(512 G(u(j) + delta)) with u(j) = (j + 0.5)/4 -
+   0.5, where G(u) is the integral of the Gaussian frequency pulse from minus
+   infinity to u symbol periods, normalised so that G rises from 0 to 1/2, and
+   the pulse is the rectangle of one symbol filtered by a Gaussian of BT = 0.3,
+   centred on 0, cut to plus or minus 1.5 symbols and scaled again so that its
+   integral stays 1/2 (G(u) = 0 below -1.5 and 1/2 above 1.5). round() rounds half away from zero. The values are:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - j
+        - T(j, +1)
+        - T(j, 0)
+        - T(j, -1)
+      * - 0
+        - 226
+        - 62
+        - 1
+      * - 1
+        - 244
+        - 104
+        - 4
+      * - 2
+        - 252
+        - 152
+        - 12
+      * - 3
+        - 255
+        - 194
+        - 30
+
+   (The table is generated by model/gen_tables.py, which prints it in this
+   layout, and is checked against the RTL's constants by the bench.)
+3. Sample value: with P6 = ((P(n) + 8) / 16) mod 64 (integer division),
+   I(n) = round(7 cos(2 pi P6 / 64)) and Q(n) = round(7 sin(2 pi P6 / 64)), each
+   a 4-bit signed number from -7 to 7.
+4. Packing: word w of the replica bank (0 to 147) holds samples 4w to 4w + 3.
+   Sample 4w + j has I in bits 8j + 7 to 8j + 4 and Q in bits 8j + 3 to 8j.
+5. Autocorrelation, for d = 0 to 16::
+
+      RI(d) = sum over n = 0 .. 591-d of  I(n+d) I(n) + Q(n+d) Q(n)
+      RQ(d) = sum over n = 0 .. 591-d of  Q(n+d) I(n) - I(n+d) Q(n)
+
+6. Gains: gI(d) = trunc(16,384 RI(d) / RI(0)) and gQ(d) = trunc(16,384 RQ(d) /
+   RI(0)), truncated toward zero, as 16-bit signed numbers. RI(0) is at least
+   592 x 49, so it is never zero, and g(0) = (16,384, 0).
+
+Correlation
+~~~~~~~~~~~
+
+Capture samples x(n) are complex with 16-bit signed I (sin_data bits 31 to 16)
+and Q (bits 15 to 0). For each site that is not missing and each lag L from 0 to
+143::
+
+   C(L) = sum over n = 0 .. 591 of  x(n + L) conj(r(n))
+   CI(L) = sum  xI rI + xQ rQ
+   CQ(L) = sum  xQ rI - xI rQ
+
+with 32-bit accumulators (the sums cannot exceed 31 bits). The lanes work on a
+group of ``LANES`` consecutive lags L0 to L0 + LANES - 1. The capture samples
+x(L0) to x(L0 + 590 + LANES) are read one per cycle and broadcast to every lane,
+while the replica samples move along a delay line of one register per lane, so
+that lane k meets x(n + L0 + k) together with r(n). A full group takes 591 +
+LANES sample cycles. The last group holds r = 144 - (G - 1) LANES real lags and
+takes 591 + r cycles. Its other lanes neither accumulate nor write, so no bin
+past 143 is written. When a lane finishes a group, its result moves to a result
+register and the results are written to the site's bin bank, one per cycle,
+while the next group accumulates.
+
+Bin L of a site is word L of the site's bin bank, with CI in bits 63 to 32 and
+CQ in bits 31 to 0. Missing sites are skipped.
+
+While the bins are written, the correlator forms for each site the bitwise OR,
+over all 144 bins, of (CI xor (CI >>> 31)) and (CQ xor (CQ >>> 31)), where >>>
+is an arithmetic shift. With n the position of that OR's highest one plus one
+(zero when the OR is zero), the site's shift is s = max(0, n - 17).
+
+At 24 lanes a site takes 6 groups of 615 cycles, 3,690 cycles, plus the pipeline
+fill, against the specification's limit of 4,000 cycles, which scales as 4,000 x
+24 / LANES.
+
+Leading edge
+~~~~~~~~~~~~
+
+The engine works on one site at a time, sites 0 to 3, and skips missing sites.
+
+Magnitude. For a bin with components CI and CQ::
+
+   m = sat18(CI >>> s)^2 + sat18(CQ >>> s)^2
+
+where sat18 clamps to -131,072 to 131,071. Before cancellation the clamp never
+acts. m is an unsigned number of at most 36 bits.
+
+Threshold. With thr the 16-bit fraction from the descriptor, the threshold is
+held as TF = thr x m(Lp), and a bin reaches the threshold when m x 65,536 >= TF.
+
+Windows. w0 = max(0, Lp - 16) and w1 = min(143, Lp + 16).
+
+1. Peak pass: reads bins 0 to 143 and finds Lp, the lowest bin of largest
+   magnitude. The site is weak when m(Lp) x 4^s < min_peak x 65,536, or when
+   m(Lp) is zero. The passes below still run for a weak site.
+2. Edge pass: reads uncancelled bins max(0, Lp - 17) to Lp in order. kp is the
+   lowest bin in w0 to Lp such that every bin from kp to Lp reaches the
+   threshold (Lp itself always does). A sidelobe that reaches the threshold but
+   is separated from the main lobe by a bin that does not is therefore not kp.
+3. Cancellation pass: for every L from w0 to w1, with d = L - Lp and G = g(d) for
+   d >= 0 or conj(g(-d)) for d < 0::
+
+      PI = (CI(Lp) gI - CQ(Lp) gQ) >>> 14
+      PQ = (CI(Lp) gQ + CQ(Lp) gI) >>> 14
+      C'(L) = sat32(C(L) - P)
+
+   where C(Lp) is the uncancelled peak and sat32 clamps each component to a
+   32-bit signed number. C'(L) is written back to word L. Bin Lp becomes zero.
+   Each bin's read, cancellation and write-back take 4 cycles, against the
+   specification's limit of 6. Reads and writes share the bank's one port in
+   alternate cycles.
+4. Early pass: reads bins 0 to kp - 1 in order, after cancellation, and finds
+   the first bin k that reaches the threshold. If none does, k = kp. The compare
+   and select against the running result takes one cycle.
+5. Interpolation: for k > 0, m1 and m2 are the magnitudes of bins k - 1 and k as
+   read by the pass that gave k (the edge pass's uncancelled values when k = kp,
+   the early pass's values otherwise). With num = TF - 65,536 m1 and den =
+   65,536 (m2 - m1)::
+
+      q = 0                              when num <= 0 or m2 <= m1
+      q = min(63, floor(64 num / den))   otherwise
+      a = 64 (k - 1) + q
+
+   a is the arrival in 1/64 sample, from 0 to 9,215. The divider takes 6 steps.
+   For k = 0 the arrival is 0 and the site is flagged at the window edge.
+
+Site flags are late and missing from capture, weak and edge from the engine. A
+missing site has a = 0 and neither weak nor edge.
+
+Pair differences. For the pairs (0,1), (0,2), (0,3), (1,2), (1,3) and (2,3), in
+that order::
+
+   D(i,j) = (ts(i) - ts(j)) + ((a(i) - a(j)) Ts + 2^21) >>> 22
+
+in core_clk cycles, as the low 32 bits of the two's complement sum, with Ts the
+sample period in cycles as an unsigned fixed-point number with 16 fraction bits
+(1,246.154 cycles at 13/12 MHz is written as 81,667,938). The multiplication is
+exact and only the final sum is rounded. A pair is valid when neither site has
+a flag. An invalid pair reports D = 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lmu``
+     - top: clock muxes, reset synchroniser, wiring
+   * - ``lmu_host``
+     - AHB-Lite slave, registers, descriptor slot, load slot, status copy, the
+       three handshakes with the core domain
+   * - ``lmu_timebase``
+     - count, pps synchroniser, stamp, armed load
+   * - ``lmu_passthrough``
+     - west input register and the four-stage sample bus to the east edge
+   * - ``lmu_capture``
+     - capture of both slots, window stamps, late and missing flags, the 32
+       capture banks and their two-level read mux
+   * - ``lmu_replica``
+     - GMSK re-modulation, autocorrelation, gains, the two replica banks
+   * - ``lmu_correlator``, ``lmu_lane``
+     - lag groups, broadcast tree, replica delay line, result hand-over, shifts
+   * - ``lmu_bins``
+     - the eight bin banks and their ports for the correlator and the engine
+   * - ``lmu_leading_edge``
+     - peak, edge, cancellation and early passes, interpolation, differences
+   * - ``lmu_formatter``
+     - report FIFO and the rpt_ready skid buffer
+   * - ``lmu_job_control``
+     - slot and buffer assignment, job order, hand-over
+   * - ``lmu_sram_256x32``, ``lmu_sram_256x64``
+     - macro wrappers; enables held off while test_mode is 1
+   * - ``lmu_clock_gate``, ``lmu_clock_mux``, ``lmu_sync``
+     - clock gate, test clock mux and synchroniser cells
+
+Read latencies seen by the correlator and the engine are fixed: a capture
+sample arrives 3 cycles after its read request (macro, 4:1 mux register beside
+the site's four banks, 8:1 mux register at the root of the broadcast tree), a
+replica word 2 cycles after its request, and a bin 2 cycles after its request.
+
+Clocks, resets and test
+-----------------------
+
+core_clk clocks the datapath and every macro. hclk clocks the register side of
+``lmu_host`` only. Each passes a clock mux that selects scan_clk while test_mode
+is 1. Units that idle between jobs (replica, correlator lanes, leading-edge
+engine) sit behind a clock gate whose test enable is scan_en.
+
+The logic uses synchronous resets, because ASAP7's scan flip-flops have none,
+so each clock must run during its reset. Data registers whose contents are
+qualified by a reset valid bit have no reset. core_rst_n is synchronised by
+three flip-flops. hresetn is released in step with hclk by the AHB system and
+resets ``lmu_host`` directly.
+
+Three handshakes cross between the clocks, each a four-phase request and
+acknowledge through two-flop synchronisers with the data held stable while the
+request is high: the descriptor (hclk to core), the load value (hclk to core)
+and the status (core to hclk). Each domain's reset reaches the other as a
+synchronised flag. The outcomes of resets are given in the interface
+specification.
+
+Test: full scan with 16 chains, each within one clock domain (15 on core_clk,
+one on hclk), so no lockup latches are needed. In shift mode test_mode and
+scan_en are 1, both clock muxes give scan_clk, and clock gates pass the clock
+through their test enable. SRAM enables are held off while test_mode is 1.
+
+Floorplan
+---------
+
+The outline is 2:1, long from west to east, with the core set by a starting
+utilization of 63% (synthesized standard cells with scan flops, and the
+macros, over the core area). The macros stand in two rows against the north and
+south core edges, with the datapath in the band between them. Back-to-back pairs
+abut on their pinless sides and share one pin channel, sized from the pin count
+(about 5 um for a 256x32 pair and 7 um for a 256x64 pair). The south row holds
+the capture banks of sites 0 and 1 and replica bank 0, then the bin banks of
+sites 0 and 1 at the east end; the north row holds sites 2 and 3, replica bank 1
+and their bin banks. The lanes sit in the band under the capture field, so every
+bank lies within about 100 um of the broadcast root at the band's centre. The
+pass-through registers stand in the band at about one third and two thirds of
+its width. Pins are on M4 on the west and east edges and on M5 on the north
+edge. Signals use M1 to M7.
+
+The measured outline, cell counts and utilization are recorded in runs/.
