@@ -86,7 +86,10 @@ core_rst_n passes a three-flop synchroniser, so when core_rst_n rises between
 two clock edges, the count is n in the cycle that begins at the (n + 3)th rising
 edge after it.
 
-pps is sampled by a three-flop synchroniser. Its rising edge is detected in the
+pps is sampled by a three-flop synchroniser, and an edge register follows its
+output. While the core reset is active the edge register follows the
+synchroniser and no edge is detected, so pps held high across a reset gives no
+edge. Its rising edge is detected in the
 cycle in which the third flop holds 1 and did not in the cycle before, that is
 the cycle that begins at the third rising edge after pps rises. In that cycle
 the count is copied to the pps stamp. If a load value is armed, the count takes
@@ -95,10 +98,13 @@ cycle, and the arm is cleared. Otherwise the count increases as usual.
 
 A load value reaches the core by its own handshake, which the core completes at
 once whatever the state of the job slots. A second load that arrives before the
-pps replaces the armed value.
+pps replaces the armed value. A load that arrives in the cycle in which an edge
+is detected is armed for the next edge.
 
 A load that takes effect ends every job that has stamped at least one window
-and has not finished its capture. Such a job captures nothing more, is
+and has not finished its capture. A sample on the west bus in the edge cycle
+still carries the old count and is captured before the load acts, and a stamp
+it makes counts. A job whose capture has already ended is not affected. Such a job captures nothing more, is
 correlated on no site, and is reported with all four missing flags set, its
 late flags clear and the load flag set. A job that has stamped nothing yet goes
 on, and compares its start time and deadline with the loaded count.
@@ -118,7 +124,8 @@ sample. A site is late when (ts(i) - start) x 65,536 > Ts, with Ts in the
 descriptor's fixed-point format. Capture of a job ends when every site holds
 1,024 samples, or in the first cycle whose count is at or after the deadline. A
 site with fewer than 1,024 samples at that point is missing. A missing site
-that captured no sample has a window stamp of zero. The start time and deadline
+that captured no sample has a window stamp of zero and is not late. A site
+with some samples but fewer than 1,024 can be both late and missing. The start time and deadline
 are compared with the count as unsigned 64-bit numbers.
 
 Replica
@@ -132,7 +139,7 @@ burst bits b(0) to b(147), where b(k) is bit k mod 32 of burst word k / 32.
 2. Phase, in units of 2 pi / 1,024, for sample n = 4m + j (m = 0 to 147, j = 0
    to 3)::
 
-      P(n) = ( 256 * sum(a(k), k = 0 .. m-2)
+      P(n) = ( 256 * sum(a(k), k = -1 .. m-2)
              + a(m-1) * T(j, +1) + a(m) * T(j, 0) + a(m+1) * T(j, -1) ) mod 1024
 
    The table T(j, delta) = round(512 G(u(j) + delta)) with u(j) = (j + 0.5)/4 -
@@ -179,8 +186,9 @@ burst bits b(0) to b(147), where b(k) is bit k mod 32 of burst word k / 32.
       RQ(d) = sum over n = 0 .. 591-d of  Q(n+d) I(n) - I(n+d) Q(n)
 
 6. Gains: gI(d) = trunc(16,384 RI(d) / RI(0)) and gQ(d) = trunc(16,384 RQ(d) /
-   RI(0)), truncated toward zero, as 16-bit signed numbers. RI(0) is at least
-   592 x 49, so it is never zero, and g(0) = (16,384, 0).
+   RI(0)), truncated toward zero, as 16-bit signed numbers. Every sample has a
+   squared modulus of at least 41, so RI(0) is at least 592 x 41 and never
+   zero, and g(0) = (16,384, 0).
 
 Correlation
 ~~~~~~~~~~~
@@ -264,8 +272,17 @@ Windows. w0 = max(0, Lp - 16) and w1 = min(143, Lp + 16).
       q = min(63, floor(64 num / den))   otherwise
       a = 64 (k - 1) + q
 
-   a is the arrival in 1/64 sample, from 0 to 9,215. The divider takes 6 steps.
+   a is the arrival in 1/64 sample, from 0 to 9,151. The divider takes 6 steps.
    For k = 0 the arrival is 0 and the site is flagged at the window edge.
+   Note that for k > 0 bin k - 1 never reaches the threshold and bin k does, so
+   num and den are both positive whenever thr is not zero. The first line of q
+   only guards thr = 0, which a submit never passes.
+
+Only the 33 bins around the peak are cancelled. The replica's autocorrelation
+has sidelobes beyond 16 samples that reach up to about 0.08 of the peak for
+random bursts, so thr should be set above the largest far sidelobe of the
+burst (0.1, or 6,554, for random bursts), or a single strong path can report an
+early crossing on its own far sidelobe.
 
 Site flags are late and missing from capture, weak and edge from the engine. A
 missing site has a = 0 and neither weak nor edge.

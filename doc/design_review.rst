@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, in
+one round, and again later in a second round on the plan and the requirements.
+Each finding is a case that fails on the plan as first written. The fix is in
+the specification, and the test or run named in the last column shows that the
+case now holds. Bench runs are those of the top-level testbench
+(tb/README.rst); model tests are those of model/test_model.py.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Software submits job N+1 and writes job N+2's first burst word one hclk
+       cycle later. The core copies the descriptor after its synchroniser and
+       takes N+1's channel with N+2's burst bits, unflagged.
+     - high
+     - Staging registers, and a descriptor slot loaded at submit only when
+       empty and frozen until the core acknowledges. A submit to a full slot is
+       discarded with a sticky error, and STATUS shows the slot full.
+     - bench run ``test=handshake``: back-to-back submits with staging writes
+       in every hclk cycle of the handshake, each report checked against its
+       own descriptor
+   * - R2
+     - A peak at Lp = 5 makes the edge pass read bins -11 to 5 (words 245 to
+       255), Lp = 143 makes the cancellation write words 144 to 159, and a
+       crossing at bin 0 gives a negative arrival reported as valid.
+     - high
+     - Every pass clamped to bins 0 to 143. A crossing at bin 0 gives a = 0 and
+       a window-edge flag, so its pairs are invalid.
+     - bench run ``test=edges``: peaks at lags 0, 15, 16, 127 and 143 and a
+       crossing at bin 0; model tests of the clamped windows
+   * - R3
+     - The interpolation's lower point is never read when the crossing is the
+       first bin of a pass. An all-zero site gives T = 0 and 0/0 in the divider
+       and is reported as valid, and thr = 0 does the same.
+     - high
+     - A pass that starts above bin 0 also reads the bin before its first
+       candidate. No shift when every bin is zero. A site below min_peak, or
+       with a zero peak, is weak. A submit with thr = 0 is refused. q = 0 when
+       the two magnitudes are equal.
+     - bench run ``test=edges``: an all-zero site, a site below min_peak, a
+       crossing at the first bin of each pass; run ``test=registers``: thr = 0
+       refused
+   * - R4
+     - The next job's replica build overwrites the gains and its window stamps
+       overwrite ts(i) while the previous job is still in the leading-edge
+       engine.
+     - high
+     - Two job slots, each with its own capture buffer, replica bank and job
+       record. At hand-over the record and gains are copied into the engine,
+       and only then is the slot released.
+     - bench run ``test=workload``: back-to-back jobs with different bursts and
+       channels and the pipeline full, every report checked against the model
+   * - R5
+     - A window (945 us) is longer than a timeslot (577 us). With one capturing
+       job, the next job starts 399 samples late and a sidelobe is reported as
+       its arrival.
+     - high
+     - Both slots capture at once, writing a sample of a shared channel to
+       both buffers in the same cycle. A site whose first sample is more than
+       one sample period after the start time is flagged late.
+     - bench run ``test=timeslots``: two jobs on one channel one timeslot
+       apart at the real sample spacing, and a job whose start has passed
+   * - R6
+     - A row of 21 macros with 8 um channels and halos is about 319 um, against
+       a 293 um core.
+     - high
+     - Back-to-back pairs abut on their pinless sides and share a channel sized
+       from the pin count, so a row is about 268 um. The replica banks move to
+       the band's west end if the core is too narrow.
+     - floorplan run at the measured outline and the floorplan check script
+   * - R7
+     - A nominal insertion of about 280 ps plus late offsets of up to 100 ps
+       and 60 ps of skew puts a late register near 410 ps, over the 380 ps cap.
+     - high
+     - Nominal insertion at most 300 ps, macros early, late offsets at most
+       about 50 ps.
+     - clock-tree run with the insertion, skew and offset script
+   * - R8
+     - A 100 ps buffer-built offset at SS is about 60 ps at FF, too little to
+       cover the macros' 55 ps input hold there, so the macro inputs need about
+       7.7% of the cell area in hold buffers.
+     - medium
+     - Every macro 85 to 95 ps early at SS, macro input hold at FF listed in
+       the skew table, one hold-buffer budget for scan, delay line and macro
+       inputs.
+     - clock-tree run: skew table and the hold-buffer share on the final
+       netlist
+   * - R9
+     - The IR-drop limit was taken at 0.7 V (21 mV) while the targets hold at
+       SS, 0.63 V (18.9 mV), where macro current is 11% higher and leakage
+       several times that at TT.
+     - medium
+     - Static drop analysed at SS against 18.9 mV per rail with every macro
+       active.
+     - sign-off ir check at SS on the routed database
+   * - R10
+     - All 9,500 um2 of cells go into a band of about 17,600 um2, so the
+       placement density there is 54% at synthesis and 61 to 70% after repair,
+       not 63% of the core.
+     - medium
+     - Density budgeted on the band, row ends and edge strips, with channels
+       kept clear but for soft blockages at their mouths.
+     - placement run: density map and legalisation displacement in the run
+       record
+   * - R11
+     - At 20 lanes 7 groups miss lags 140 to 143 and 8 groups write bins 144 to
+       159, and 20, 28 and 32 lanes cost area without throughput.
+     - medium
+     - G = ceil(144 / LANES), the last group holds only its real lags, and the
+       accepted lane counts are 12, 14, 15, 16, 18, 21, 24 and 29.
+     - bench run ``test=workload``: correlation_cycles against the formula, and
+       the throughput goal in sign-off
+   * - R12
+     - A read in the cycle after a write to the same register returns the old
+       value, because hrdata is loaded on the edge at which the write lands.
+     - medium
+     - The write's new value is forwarded to hrdata.
+     - bench run ``test=registers``: write then read of every writable register
+       in consecutive cycles
+   * - R13
+     - An AHB write in the first cycle after hresetn rises is answered OKAY but
+       lost, because a synchroniser holds lmu_host in reset for two more
+       cycles.
+     - medium
+     - hresetn is timed as an hclk input and resets lmu_host directly. It is
+       synchronised only into core_clk, as a flag.
+     - bench run ``test=resets``: a submit in the first hclk cycle after
+       hresetn rises, and after core_rst_n
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A single path whose replica has a sidelobe at d = 8 above thr, with a dip
+       below thr between it and the main lobe. The edge pass returns the
+       sidelobe as kp, the cancellation clears it, and the early pass, which
+       reads only the bins below kp, finds nothing, so the arrival is reported
+       about 4 samples early.
+     - high
+     - kp is the first bin of the unbroken run of bins at or above the
+       threshold that ends at Lp, so the early pass sees the cancelled
+       sidelobe.
+     - model test of the sidelobe case; bench run ``test=edges``
+   * - S2
+     - A normalising shift in both directions makes every site's peak
+       magnitude lie between 2^34 and 2^37, so min_peak cannot tell a noise-only
+       site from a strong one.
+     - high
+     - The shift only reduces, and min_peak is compared with the peak's
+       magnitude with the shift undone (m(Lp) x 4^s), on a stated scale.
+     - model test of a noise-only site; bench run ``test=edges``
+   * - S3
+     - A timebase load that travels with the descriptor waits for a free job
+       slot, so it misses its pps, and two jobs with start times that the
+       unaligned count never reaches hold both slots for ever.
+     - high
+     - The load has its own handshake, which the core acknowledges at once.
+     - bench run ``test=timebase``: a load armed while both slots are held
+   * - S4
+     - A load that moves the count between two sites' first samples makes
+       their stamps disagree by the load's step, and the pair is reported as
+       valid.
+     - high
+     - A load ends every job that has stamped a window and not finished
+       capture. The job is reported with every site missing and the load flag.
+     - model test and bench run ``test=timebase``: a load between two sites'
+       first samples
+   * - S5
+     - Ts as an integer (1,246 for 1,246.154 cycles) makes D 21.5 cycles short
+       for arrivals 140 samples apart, more than the 19.5-cycle resolution.
+     - medium
+     - Ts is a fixed-point number with 16 fraction bits, and only the final D
+       is rounded.
+     - model test and bench run ``test=workload`` with Ts of 1,246.154
