@@ -28,9 +28,9 @@ First round
      - Staging registers, and a descriptor slot loaded at submit only when
        empty and frozen until the core acknowledges. A submit to a full slot is
        discarded with a sticky error, and STATUS shows the slot full.
-     - bench run ``test=handshake``: back-to-back submits with staging writes
-       in every hclk cycle of the handshake, each report checked against its
-       own descriptor
+     - bench run ``test=workload``: back-to-back submits with the next job's
+       staging registers written in every hclk cycle of the handshake, each
+       report checked against its own descriptor
    * - R2
      - A peak at Lp = 5 makes the edge pass read bins -11 to 5 (words 245 to
        255), Lp = 143 makes the cancellation write words 144 to 159, and a
@@ -136,8 +136,9 @@ First round
      - medium
      - hresetn is timed as an hclk input and resets lmu_host directly. It is
        synchronised only into core_clk, as a flag.
-     - bench run ``test=resets``: a submit in the first hclk cycle after
-       hresetn rises, and after core_rst_n
+     - bench runs ``test=registers`` and ``test=reset_host``: a write in the
+       first hclk cycle after hresetn rises; ``test=reset_core``: the same
+       after core_rst_n
 
 Second round
 ------------
@@ -176,7 +177,7 @@ Second round
        unaligned count never reaches hold both slots for ever.
      - high
      - The load has its own handshake, which the core acknowledges at once.
-     - bench run ``test=timebase``: a load armed while both slots are held
+     - bench run ``test=timebase``: a load armed and acknowledged while both slots are held
    * - S4
      - A load that moves the count between two sites' first samples makes
        their stamps disagree by the load's step, and the pair is reported as
@@ -192,4 +193,4 @@ Second round
      - medium
      - Ts is a fixed-point number with 16 fraction bits, and only the final D
        is rounded.
-     - model test and bench run ``test=workload`` with Ts of 1,246.154
+     - model test; bench run ``test=timeslots`` with Ts of 1,246.154

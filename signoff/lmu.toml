@@ -1,0 +1,51 @@
+include = "signoff/lmu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/lmu/synth/lmu.v"
+def = "build/lmu/final/lmu.def"
+gds = "build/lmu/final/lmu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# drivers and loads of the interface specification
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset pin, three-flop synchroniser into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "GPS 1PPS pin, three-flop synchroniser into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "host reset reaches core_clk as a flag through a two-flop synchroniser"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
