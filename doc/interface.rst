@@ -176,10 +176,13 @@ Sample buses
 
 A sample is on the west bus in every cycle in which sin_valid is 1. The same
 data, site, channel and valid appear on the east bus exactly 4 cycles later,
-whether or not any job captures the sample. While the core reset is active
-(including the three synchroniser cycles), sout_valid is 0 and no sample is
-captured; sout_data, sout_site and sout_chan then follow the west bus 4 cycles
-later as usual.
+whether or not any job captures the sample. A sample that enters while the
+core reset acts (from the first cycle after core_rst_n has passed its
+synchroniser until the reset is released) is neither captured nor passed on,
+so sout_valid is 0 for it. In the first cycle in which the reset acts,
+sout_valid still shows the sample that entered four cycles before.
+sout_data, sout_site and sout_chan follow the west bus 4 cycles later in every
+cycle.
 
 Report stream
 -------------
@@ -247,7 +250,9 @@ word transfers only. A transfer with hsize other than 2 (word), with haddr[1:0]
 other than 0, or to an address not listed gets a two-cycle ERROR response and
 changes nothing. Every other transfer completes with zero wait states and an
 OKAY response, except a submit while the core is in reset (see SUBMIT). Bits not
-listed read as 0 and ignore writes.
+listed read as 0 and ignore writes, and a write to a read-only register
+completes with OKAY and changes nothing. While hresetn is low, hreadyout is 1
+and hresp is 0.
 
 A read in the cycle after a write to the same register returns the new value.
 
@@ -360,7 +365,8 @@ A submit:
 - while the core is in reset (STATUS bit 1) gets an ERROR response and changes
   nothing;
 - with THRESHOLD bits 15:0 at zero is refused and sets ERROR bit 1;
-- while the descriptor slot is full is discarded and sets ERROR bit 0;
+- while the descriptor slot is full is discarded and sets ERROR bit 0 (with
+  thr of zero as well, both bits are set);
 - otherwise fills the slot, which shows as full in STATUS bit 0 from the next
   cycle until the core's acknowledgement has been seen and withdrawn.
 
@@ -402,9 +408,11 @@ STATUS:
      - REPORTS
      - reports completed on the stream since the core reset, modulo 256
 
-Bits 0 to 2 are the host side's own state. Bits 3 to 15 and PPS_LO and PPS_HI
-are a copy of the core's status, refreshed by the status handshake about every
-ten hclk cycles, so they lag the core by up to about 15 hclk cycles. The copy
+Bits 0 to 2 are the host side's own state, and a read whose address phase is
+in the data phase of a submit or LOAD_ARM write still sees them as they were
+before it. Bits 3 to 15 and PPS_LO and PPS_HI are a copy of the core's status,
+refreshed by the status handshake, which takes up to about 8 hclk cycles a
+round. A change in the core therefore reaches STATUS within 16 hclk cycles. The copy
 is taken as a whole, so PPS_LO and PPS_HI read in any order within one
 refresh belong together. At hresetn and at a core reset the copy returns to 0.
 
@@ -506,4 +514,5 @@ Outcome of a reset in each phase of a handshake:
      - nothing lost
 
 The status handshake carries no data that can be lost: after either reset the
-copy is 0 until the next refresh.
+copy is 0 until the next refresh. A host reset clears the error bits, so when
+both resets fall together no error bit is left set.

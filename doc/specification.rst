@@ -65,7 +65,9 @@ deadline, Ts, thr, min_peak, burst bits, window stamps and site flags).
 
 Jobs are accepted in the order in which descriptors arrive, and every later
 step keeps that order. A descriptor is taken from the host interface when a
-slot is free. The replica unit builds one replica at a time, oldest job first.
+slot is free. The replica unit builds one replica at a time, oldest job first,
+in 2,919 cycles, so jobs follow each other at most every 2,919 cycles even when
+every site is missing.
 The correlator takes the oldest job whose capture and replica are both complete,
 provided that a bin buffer is free. When the correlator finishes a job, the job
 passes to the leading-edge engine as soon as the engine is idle: the job record,
@@ -120,7 +122,8 @@ site i in capture buffer s, at word n mod 256. When both slots capture the same
 channel, one sample is written to both buffers in the same cycle.
 
 The window stamp ts(i) of a site is the sample time of its first captured
-sample. A site is late when (ts(i) - start) x 65,536 > Ts, with Ts in the
+sample. When a deadline and a load fall in the same cycle, the deadline ends
+the capture normally. A site is late when (ts(i) - start) x 65,536 > Ts, with Ts in the
 descriptor's fixed-point format. Capture of a job ends when every site holds
 1,024 samples, or in the first cycle whose count is at or after the deadline. A
 site with fewer than 1,024 samples at that point is missing. A missing site
@@ -201,7 +204,8 @@ and Q (bits 15 to 0). For each site that is not missing and each lag L from 0 to
    CI(L) = sum  xI rI + xQ rQ
    CQ(L) = sum  xQ rI - xI rQ
 
-with 32-bit accumulators (the sums cannot exceed 31 bits). The lanes work on a
+The sums stay below 2^29 in magnitude (592 x 2 x 32,768 x 7), so 30-bit
+accumulators are exact, and bins are written sign-extended to 32 bits. The lanes work on a
 group of ``LANES`` consecutive lags L0 to L0 + LANES - 1. The capture samples
 x(L0) to x(L0 + 590 + LANES) are read one per cycle and broadcast to every lane,
 while the replica samples move along a delay line of one register per lane, so
@@ -220,8 +224,8 @@ over all 144 bins, of (CI xor (CI >>> 31)) and (CQ xor (CQ >>> 31)), where >>>
 is an arithmetic shift. With n the position of that OR's highest one plus one
 (zero when the OR is zero), the site's shift is s = max(0, n - 17).
 
-At 24 lanes a site takes 6 groups of 615 cycles, 3,690 cycles, plus the pipeline
-fill, against the specification's limit of 4,000 cycles, which scales as 4,000 x
+At 24 lanes a site takes 6 groups of 615 cycles, 3,690 cycles, plus 2 cycles
+of pipeline fill and 11 cycles a job, against the specification's limit of 4,000 cycles, which scales as 4,000 x
 24 / LANES.
 
 Leading edge
