@@ -251,8 +251,8 @@ other than 0, or to an address not listed gets a two-cycle ERROR response and
 changes nothing. Every other transfer completes with zero wait states and an
 OKAY response, except a submit while the core is in reset (see SUBMIT). Bits not
 listed read as 0 and ignore writes, and a write to a read-only register
-completes with OKAY and changes nothing. While hresetn is low, hreadyout is 1
-and hresp is 0.
+completes with OKAY and changes nothing. From the first hclk edge with hresetn
+low until it rises, hreadyout is 1 and hresp is 0.
 
 A read in the cycle after a write to the same register returns the new value.
 
@@ -363,7 +363,8 @@ it, so a write to a staging register never reaches a descriptor in transfer.
 A submit:
 
 - while the core is in reset (STATUS bit 1) gets an ERROR response and changes
-  nothing;
+  nothing, whatever its data, because the response is decided in the address
+  phase;
 - with THRESHOLD bits 15:0 at zero is refused and sets ERROR bit 1;
 - while the descriptor slot is full is discarded and sets ERROR bit 0 (with
   thr of zero as well, both bits are set);
@@ -373,7 +374,10 @@ A submit:
 A write of 1 to LOAD_ARM copies LOAD_HI:LOAD_LO into the load slot and starts the
 load handshake, unless a load is still in transfer (STATUS bit 2), in which case
 it is discarded and sets ERROR bit 2. The core acknowledges a load at once and
-arms it for the next pps edge.
+arms it for the next pps edge. A write to LOAD_ARM while the core is in reset
+completes with OKAY, and the load is dropped with ERROR bit 3.
+
+An error bit that is set and cleared in the same cycle stays set.
 
 STATUS:
 
@@ -466,8 +470,9 @@ file keeps its contents.
 
 Host reset (hresetn low). lmu_host returns its registers, slots, error bits and
 status copy to their reset values. A descriptor that the core has not yet
-acknowledged is dropped without an error, and the core never takes it after
-hresetn falls. A job that the core has already taken runs on and is reported.
+acknowledged is dropped without an error. The core takes no descriptor once
+hresetn has passed its two-flop synchroniser, so a take in the two core_clk
+cycles after hresetn falls counts as the taken phase below. A job that the core has already taken runs on and is reported.
 The status and load handshakes restart after the reset.
 
 Minimum lengths:

@@ -68,8 +68,9 @@ step keeps that order. A descriptor is taken from the host interface when a
 slot is free. The replica unit builds one replica at a time, oldest job first,
 in 2,919 cycles, so jobs follow each other at most every 2,919 cycles even when
 every site is missing.
-The correlator takes the oldest job whose capture and replica are both complete,
-provided that a bin buffer is free. When the correlator finishes a job, the job
+The correlator takes the oldest job in flight once its capture and replica are
+both complete and a bin buffer is free. It waits for that job even when a
+younger job's capture has ended first, so reports keep the acceptance order. When the correlator finishes a job, the job
 passes to the leading-edge engine as soon as the engine is idle: the job record,
 the window stamps, site flags, per-site shifts and gains g(0) to g(16) are copied
 into the engine, and the slot is released in the same cycle. The bin buffer is

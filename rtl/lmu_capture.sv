@@ -127,6 +127,7 @@ module lmu_capture
       for (int site = 0; site < SITES; site++) begin
         complete[slot][site] = sample_count[slot][site][10] | (take[slot] & (west_site == 2'(site)) & (&sample_count[slot][site][9:0]));
       end
+      // a deadline met in the cycle of a load ends the capture normally, since the window closed on the old count
       finish[slot] = (&complete[slot]) | after_deadline[slot];
       abort[slot]  = load_west & (stamped[slot] | take[slot]) & ~finish[slot];
     end

@@ -259,7 +259,7 @@ module lmu_host
     end
   end
 
-  // The slot has no reset, so a descriptor that the core is taking while hresetn falls stays intact.
+  // no reset here, because a descriptor that the core takes as hresetn falls must stay intact
   always_ff @(posedge host_clock) begin
     if (submit_accept) begin
       desc_channel <= job_channel;
@@ -328,7 +328,8 @@ module lmu_host
   logic [7:0]             copy_report_count;
   logic [63:0]            copy_pps_stamp;
 
-  // The acknowledgement only follows the request and has no reset, so a host reset cannot cut a refresh in half.
+  // the acknowledgement follows the request with no reset of its own, because a host reset must not cut a
+  // refresh in half
   always_ff @(posedge host_clock) begin
     status_ack <= status_request_seen;
   end
@@ -353,9 +354,10 @@ module lmu_host
   logic [15:0] status_word;
 
   assign status_word = {copy_report_count, copy_pps_seen, copy_engine_busy, copy_slot_busy, copy_load_armed,
-                        load_request_next | load_ack_seen, core_reset_seen, desc_request_next | desc_ack_seen};
+                        load_busy, core_reset_seen, descriptor_full};
 
-  // Reads see the register as it is after this edge, so a read right behind a write returns the written value.
+  // the staging registers and ERROR are read as they are after this edge, which gives a read right behind a
+  // write the written value
   always_comb begin
     case (address_word)
       WORD_JOB:         read_value = {16'd0, job_id_next, 1'b0, job_channel_next};

@@ -65,12 +65,9 @@ module lmu_job_control
   output logic                              engine_busy
 );
 
-  // Jobs leave the slots in acceptance order, so the oldest job in flight is the next to correlate and the
-  // one in the correlator until its hand-over.
+  // jobs leave the slots in acceptance order, and the oldest job in flight is the next to correlate and stays
+  // in the correlator until its hand-over
   logic oldest;
-  logic younger;
-
-  assign younger = ~oldest;
 
   // acceptance
   logic             free_slot;
@@ -95,7 +92,7 @@ module lmu_job_control
       if (desc_take) begin
         oldest <= free_slot ^ (|remaining);
       end else if (engine_start) begin
-        oldest <= younger;
+        oldest <= ~oldest;
       end
     end
   end
@@ -121,14 +118,14 @@ module lmu_job_control
     end
   end
 
-  // replica builds, oldest job first
+  // replica builds
+  // a build starts in the cycle after its job is accepted unless one is running, and at most one job waits
+  // for its replica, which keeps the builds in acceptance order
   logic             building;
   logic [SLOTS-1:0] built;
-  logic             build_oldest;
-  logic             build_younger;
+  logic [SLOTS-1:0] build_needed;
 
-  assign build_oldest = slot_busy[oldest] & ~built[oldest];
-  assign build_younger = slot_busy[younger] & ~built[younger];
+  assign build_needed = slot_busy & ~built;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -136,10 +133,10 @@ module lmu_job_control
       build_start <= 1'b0;
       build_slot <= 1'b0;
     end else begin
-      build_start <= ~building & (build_oldest | build_younger);
+      build_start <= ~building & (|build_needed);
       if (!building) begin
-        building <= build_oldest | build_younger;
-        build_slot <= build_oldest ? oldest : younger;
+        building <= |build_needed;
+        build_slot <= ~build_needed[0];
       end else if (build_done) begin
         building <= 1'b0;
       end
@@ -159,7 +156,7 @@ module lmu_job_control
   assign build_burst = slot_burst[build_slot];
 
   // correlation
-  // The engine holds at most one bin buffer, and the correlator always takes the other one.
+  // the engine holds at most one bin buffer and the correlator always takes the other
   logic correlating;
   logic correlated;
 
@@ -220,6 +217,9 @@ module lmu_job_control
 
   engine_done_while_owned: assert property (@(posedge clock) disable iff (reset)
     engine_done |-> engine_owned);
+
+  one_replica_waits: assert property (@(posedge clock) disable iff (reset)
+    &build_needed |-> building);
 
   fresh_capture_end: assert property (@(posedge clock) disable iff (reset)
     corr_start |-> !capture_begin[oldest]);

@@ -47,7 +47,7 @@ module lmu_timebase (
   end
 
   // count
-  // The high half takes a carry registered a cycle ahead (low half all ones), so the carry chain ends at 32 bits.
+  // the high half adds a carry registered one cycle ahead (low half all ones) to keep the carry chain at 32 bits
   logic low_full;
 
   always_ff @(posedge clock) begin
