@@ -1,7 +1,7 @@
 package lmu_pkg;
 
   // sizing
-  localparam int LANES = 24;
+  localparam int LANES = 29;
   localparam int LAGS = 144;
   localparam int GROUPS = (LAGS + LANES - 1) / LANES;
   localparam int LAST_GROUP_LAGS = LAGS - (GROUPS - 1) * LANES;

@@ -34,6 +34,7 @@ module lmu_tb;
   localparam int OP_WRITE_READ = 'h15;
   localparam int OP_WRITE_THEN_READ = 'h16;
   localparam int OP_WRITE_TWICE = 'h17;
+  localparam int OP_WRITE_PAIR = 'h18;
 
   // expectation modes
   localparam int MUST = 1;
@@ -53,6 +54,7 @@ module lmu_tb;
   real core_period = 0.7407;
   real hclk_period = 2.5;
   bit running = 1;
+  real scan_period = 10.0;
   logic core_clk = 0;
   logic hclk = 0;
   logic scan_clk = 0;
@@ -109,6 +111,18 @@ module lmu_tb;
 
   // one slave on the bus
   assign hready = hreadyout;
+
+  // both clock trees take scan_clk in test mode
+  wire core_tree = test_mode ? scan_clk : core_clk;
+  wire host_tree = test_mode ? scan_clk : hclk;
+
+  initial begin
+    wait (test_mode === 1'b1);
+    while (running) begin
+      #(scan_period / 2.0) scan_clk = 1;
+      #(scan_period / 2.0) scan_clk = 0;
+    end
+  end
 
   lmu dut (
     .core_clk  (core_clk),
@@ -270,7 +284,7 @@ module lmu_tb;
   endfunction
 
   // core domain, checked and then driven at the falling edge
-  always @(negedge core_clk) begin
+  always @(negedge core_tree) begin
     logic [95:0] entry;
     bit scheduled;
     bit expected_valid;
@@ -314,7 +328,7 @@ module lmu_tb;
         fail($sformatf("sout_valid %b, expected %b (sin_valid %b four cycles before, reset %b)",
                        sout_valid, expected_valid, valid_history[3], reset_history[4:0]));
       end
-      if (scan_out !== 16'd0)
+      if (!test_mode && scan_out !== 16'd0)
         fail($sformatf("scan_out %04h in functional mode", scan_out));
     end
 
@@ -476,7 +490,7 @@ module lmu_tb;
   endfunction
 
   // address and write data change at the falling edge
-  always @(negedge hclk) begin
+  always @(negedge host_tree) begin
     hclk_cycle++;
     if (!address_valid && queue.size() > 0) begin
       address_item = queue.pop_front();
@@ -491,7 +505,7 @@ module lmu_tb;
   end
 
   // responses are taken at the rising edge that ends the cycle
-  always @(posedge hclk) begin
+  always @(posedge host_tree) begin
     bit ready;
     bit response;
     logic [31:0] data;
@@ -552,7 +566,7 @@ module lmu_tb;
 
   task automatic drain();
     while (finished != issued)
-      @(negedge hclk);
+      @(negedge host_tree);
   endtask
 
   task automatic transfer(transfer_t item);
@@ -607,26 +621,26 @@ module lmu_tb;
   endtask
 
   task automatic wait_core_cycles(int count);
-    repeat (count) @(negedge core_clk);
+    repeat (count) @(negedge core_tree);
   endtask
 
   task automatic wait_new_epoch(int previous_epoch);
     while (epoch == previous_epoch || in_reset(0))
-      @(negedge core_clk);
+      @(negedge core_tree);
   endtask
 
   task automatic start_core_reset(int length);
     core_reset_length = length;
     core_reset_start = 1;
-    @(negedge core_clk);
+    @(negedge core_tree);
     #0.01;
   endtask
 
   task automatic host_reset(int length);
-    @(negedge hclk);
+    @(negedge host_tree);
     hresetn = 0;
     reset_shadow();
-    repeat (length) @(negedge hclk);
+    repeat (length) @(negedge host_tree);
     hresetn = 1;
   endtask
 
@@ -658,7 +672,7 @@ module lmu_tb;
       end
       if ($urandom_range(3) == 0) begin
         drain();
-        repeat ($urandom_range(3)) @(negedge hclk);
+        repeat ($urandom_range(3)) @(negedge host_tree);
       end
     end
     drain();
@@ -733,7 +747,7 @@ module lmu_tb;
             return;
           end
           watchdog = b;
-          filler_chance = int'(c);
+          filler_chance = int'(c[31:0]);
         end
 
         OP_WAIT_CYCLE:
@@ -743,10 +757,10 @@ module lmu_tb;
               wake_epoch = int'(a);
               @core_wake;
             end
-            @(negedge hclk);
+            @(negedge host_tree);
           end
 
-        OP_HCLK_WAIT: repeat (int'(a)) @(negedge hclk);
+        OP_HCLK_WAIT: repeat (int'(a)) @(negedge host_tree);
 
         OP_WRITE: write(a[11:0], b[31:0], c[0], size);
 
@@ -768,7 +782,7 @@ module lmu_tb;
           push(make(A_SUBMIT, 1, 1));
           for (int r = 0; ; r = (r + 1) % 13) begin
             push(make(staging_address(r), 1, staging(int'(b), r)));
-            @(negedge hclk);
+            @(negedge host_tree);
             if (epoch_cycle >= c)
               break;
           end
@@ -785,7 +799,7 @@ module lmu_tb;
           end
           if (b[0]) begin
             @core_released;
-            @(posedge hclk);
+            @(posedge host_tree);
             write(A_SUBMIT, 1, 1);
           end
           wait_new_epoch(previous_epoch);
@@ -795,7 +809,7 @@ module lmu_tb;
           drain();
           host_reset(int'(a));
           if (b[0] || b[1]) begin
-            @(posedge hclk);
+            @(posedge host_tree);
             if (b[0]) begin
               write(A_SUBMIT, 1);
             end else begin
@@ -841,7 +855,7 @@ module lmu_tb;
           int offset = int'(b[31:8]);
           write(A_SUBMIT, 1);
           if (kind == 2) begin
-            repeat (offset) @(negedge hclk);
+            repeat (offset) @(negedge host_tree);
             host_reset(int'(c));
           end else begin
             wait_core_cycles(offset);
@@ -875,6 +889,12 @@ module lmu_tb;
           drain();
         end
 
+        OP_WRITE_PAIR: begin
+          push(make(a[11:0], 1, b[31:0]));
+          push(make(c[43:32], 1, c[31:0]));
+          drain();
+        end
+
         default: begin
           fail($sformatf("unknown operation %0h at %0d", code, pc));
           return;
@@ -904,6 +924,9 @@ module lmu_tb;
     if (ops[0][255:192] != OP_HEADER) begin
       fail($sformatf("no cases for test %0s", test_name));
     end
+
+    // test mode is set before the resets and held for the whole run
+    test_mode = ops[0][32];
     reset_shadow();
     for (int i = 0; i < HISTORY; i++) begin
       data_history[i] = 0;
@@ -912,7 +935,7 @@ module lmu_tb;
     end
 
     // both resets from time zero, the host one released first
-    repeat (4) @(negedge hclk);
+    repeat (4) @(negedge host_tree);
     hresetn = 1;
     start_core_reset(30);
     wait_new_epoch(-1);

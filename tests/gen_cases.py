@@ -36,7 +36,7 @@ OP = dict(
     stage=0x07, submit=0x08, submit_stream=0x09, core_reset=0x0A, host_reset=0x0B, both_reset=0x0C,
     rpt_mode=0x0D, wait_reports=0x0E, expect=0x0F, figure=0x10, check_reports=0x11,
     random_traffic=0x12, shadow_check=0x13, submit_reset=0x14, write_read=0x15, write_then_read=0x16,
-    write_twice=0x17,
+    write_twice=0x17, write_pair=0x18,
 )
 MUST, MAYBE = 1, 2
 ERROR_RESPONSE = 1
@@ -53,7 +53,7 @@ def size_flags(size):
 
 
 class Run:
-    def __init__(self, name, watchdog, filler=128, seed=1):
+    def __init__(self, name, watchdog, filler=128, seed=1, test_mode=False):
         self.name = name
         self.ops = []
         self.samples = {}
@@ -61,7 +61,7 @@ class Run:
         self.pps = {}
         self.loads = {}
         self.rng = random.Random(seed)
-        self.op("header", LANES, watchdog, filler)
+        self.op("header", LANES, watchdog, filler | int(test_mode) << 32)
 
     def op(self, name, a=0, b=0, c=0):
         self.ops.append((OP[name], a & (2**64 - 1), b & (2**64 - 1), c & (2**64 - 1)))
@@ -367,6 +367,10 @@ def run_edges():
     waves = [waveform(burst, simple_paths(rng, rng.uniform(10, 130)), 50, rng, 1024, 2800) for _ in range(4)]
     plans.append((burst, waves, 65535, 500, "thr near one"))
 
+    # cancellation windows clamped at bin 143, with the crossing among their last bins
+    burst, thr_end, waves = search_window_end(random.Random(29))
+    plans.append((burst, waves, thr_end, 500, "window end"))
+
     jobs = []
     for n, (burst, waves, thr, min_peak, _) in enumerate(plans):
         start = base + spacing * n + 3000
@@ -435,6 +439,30 @@ def search_first_bin(rng):
         if result["kp"] == w0 and result["k"] == w0 and levels[w0 - 1] * 65536 < result["TF"]:
             return burst, thr, [wave]
     raise AssertionError("no first-bin case found")
+
+
+def search_window_end(rng):
+    """Four sites whose peak lies at bin 138 or above and whose early pass finds the crossing at bin 136 or above."""
+    thresholds = [9830, 13107, 19661, 26214, 32768]
+    for attempt in range(100):
+        burst = random_burst(rng)
+        thr = rng.choice(thresholds)
+        waves = []
+        for site in range(4):
+            for trial in range(300):
+                main = rng.uniform(142.0, 143.0)
+                paths = [(main, 1.0, rng.uniform(0, 6.28)),
+                         (main - rng.uniform(4.0, 6.5), rng.uniform(0.45, 0.75), rng.uniform(0, 6.28))]
+                wave = waveform(burst, paths, 20, rng, 1024, 2500)
+                result = site_result(burst, wave, thr, 500)
+                if result["Lp"] >= 138 and 136 <= result["k"] < result["kp"] and not result["weak"]:
+                    waves.append(wave)
+                    break
+            else:
+                break
+        if len(waves) == 4:
+            return burst, thr, waves
+    raise AssertionError("no window-end case found")
 
 
 def search_sidelobe(rng):
@@ -926,10 +954,119 @@ def run_backpressure():
     return run
 
 
+def run_products():
+    run = Run("products", watchdog=200000, filler=128, seed=123)
+    rng = run.rng
+    spacing = 20000
+    base = 2000
+    plans = []
+
+    # small samples keep the shift at zero, so the magnitudes and the interpolation see every bin exactly
+    for thr in (13107, 6554):
+        burst = random_burst(rng)
+        waves = []
+        for site in range(4):
+            amplitude = 1 + site
+            for attempt in range(200):
+                wave = [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(1024)]
+                result = site_result(burst, wave, thr, 0)
+                if result["k"] > 0 and not result["weak"]:
+                    break
+            check(result["k"] > 0 and not result["weak"], "no small-sample window with an interpolated arrival")
+            check(shift_of(burst, wave) == 0, "small samples must give a shift of zero")
+            waves.append(wave)
+        plans.append((burst, waves, thr, 0))
+
+    # full scale: random, the two extremes, alternating signs, and a burst at the largest amplitude
+    burst = random_burst(rng)
+    extremes = (-32768, 32767)
+    waves = [
+        [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(1024)],
+        [(rng.choice(extremes), rng.choice(extremes)) for _ in range(1024)],
+        [(extremes[n % 2], extremes[(n // 2) % 2]) for n in range(1024)],
+        waveform(burst, [(rng.uniform(20, 120), 1.0, rng.uniform(0, 6.28))], 0, rng, 1024, 32767 / 7.0),
+    ]
+    plans.append((burst, waves, 13107, 0))
+
+    jobs = []
+    for n, (burst, waves, thr, min_peak) in enumerate(plans):
+        start = base + spacing * n + 3000
+        channel = 100 + n
+        for site in range(4):
+            run.stream(0, channel, site, dense_cycles(start, site), waves[site])
+        jobs.append(run.job(0, channel, start, start + 9000, DENSE_PERIOD, thr, min_peak, burst))
+
+    run.op("rpt_mode", 1, 200)
+    for n, job in enumerate(jobs):
+        run.op("wait_cycle", 0, base + spacing * n)
+        run.op("poll", STATUS, 0, 1 | 20000 << 32)
+        run.submit_job(job)
+    run.op("wait_reports", 100000)
+    run.op("check_reports", 60)
+    run.op("read", ERROR, 0, 0xF << 32)
+    results = run.expected()
+    for result in results[:2]:
+        check(not any(result["missing"]), "small-sample job must capture every site")
+    return run
+
+
+def run_test_mode():
+    run = Run("test_mode", watchdog=30000, filler=128, seed=111, test_mode=True)
+    armed = 0x0000000A7FFFF000
+    rewritten = 0x13572468
+    run.pulse(0, 400)
+    run.arm(0, 1000, armed)
+    run.pulse(0, 1400)
+    run.pulse(0, 2400)
+    tb = run.timebase(0)
+
+    # every cycle below is a scan_clk cycle
+    run.op("wait_cycle", 0, 100)
+    run.op("read", STATUS, 0, 0x8B << 32)
+    run.op("write_read", THRESHOLD, 0x1234ABCD, 0xFFFF)
+    run.op("wait_cycle", 0, 500)
+    run.op("poll", STATUS, 0x80, 0x80 | 80 << 32)
+    run.op("poll", PPS_LO, tb.stamp(500), 0xFFFFFFFF | 80 << 32)
+
+    # LOAD_LO rewritten in the cycle after LOAD_ARM, while the load is in transfer
+    run.op("write", LOAD_LO, armed & 0xFFFFFFFF)
+    run.op("write", LOAD_HI, armed >> 32)
+    run.op("write_pair", LOAD_ARM, 1, LOAD_LO << 32 | rewritten)
+    run.op("read", LOAD_LO, rewritten, 0xFFFFFFFF << 32)
+    run.op("read", ERROR, 0, 0xF << 32)
+    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("wait_cycle", 0, 1500)
+    run.op("poll", STATUS, 0, 0x8 | 80 << 32)
+    run.op("poll", PPS_LO, tb.stamp(1500) & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("wait_cycle", 0, 2500)
+    stamp = tb.stamp(2500)
+    check(stamp == armed + 2403 - 1404, "stamp after the load")
+    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("read", PPS_HI, stamp >> 32, 0xFFFFFFFF << 32)
+
+    # a job that captures nothing needs no macro
+    job = quick_job(run, 0, 9, 3000)
+    run.submit_job(job)
+    run.op("wait_reports", 12000)
+    run.op("check_reports", 60)
+
+    # a core reset restarts the count
+    run.op("core_reset", 24)
+    run.pulse(1, 300)
+    run.op("wait_cycle", 1, 400)
+    run.op("poll", PPS_LO, 303, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", STATUS, 0x80, 0xFF8B | 80 << 32)
+    run.op("read", ERROR, 0, 0xF << 32)
+    results = run.expected()
+    check(all(results[job]["missing"]), "the quick job captures nothing")
+    return run
+
+
 RUNS = dict(
     workload=run_workload, edges=run_edges, timeslots=run_timeslots, timebase=run_timebase,
     registers=run_registers, reset_core=run_reset_core, reset_host=run_reset_host,
-    reset_sweep=run_reset_sweep, backpressure=run_backpressure,
+    reset_sweep=run_reset_sweep, backpressure=run_backpressure, products=run_products,
+    test_mode=run_test_mode,
 )
 
 
