@@ -34,7 +34,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -69,7 +69,9 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_sweep",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=products",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -630,6 +630,23 @@ def run_timebase():
     run.op("check_reports", 60)
     run.op("read", ERROR, 0, 0xF << 32)
 
+    # LOAD_LO rewritten in the cycle after LOAD_ARM, while the load is in transfer
+    fourth_value = 0x0000000700000000
+    run.arm(0, 100500, fourth_value)
+    run.pulse(0, 101000)
+    run.pulse(0, 102000)
+    run.op("wait_cycle", 0, 100000)
+    run.op("write", LOAD_LO, fourth_value & 0xFFFFFFFF)
+    run.op("write", LOAD_HI, fourth_value >> 32)
+    run.op("write_pair", LOAD_ARM, 1, LOAD_LO << 32 | 0x2468ACE0)
+    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("wait_cycle", 0, 102100)
+    stamp = run.timebase(0).stamp(102010)
+    check(stamp == fourth_value + 102003 - 101004, "stamp after the fourth load")
+    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("read", PPS_HI, stamp >> 32, 0xFFFFFFFF << 32)
+    run.op("read", ERROR, 0, 0xF << 32)
+
     results = run.expected()
     check(results[job_a]["load"] and all(results[job_a]["missing"]), "load must end job a")
     check(not results[job_b]["load"] and all(results[job_b]["valid"]), "job b must run on")
