@@ -1,0 +1,117 @@
+include tools/tools.mk
+
+SHELL := bash
+OPENROAD := openroad
+SIGNOFF := signoff
+
+TOP := lmu
+BUILD := build/$(TOP)
+DESIGN := design.json
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
+RTL_INCLUDE ?= rtl
+
+# kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+MACROS := fakeram7_256x32 fakeram_256x64
+SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export SLOW_LIBS := $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+FAST_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export FAST_LIBS := $(FAST_CELL_LIBS)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+export BUILD_DIR := $(BUILD)
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+export NETLIST := $(BUILD)/synth/$(TOP).v
+
+.PHONY: all synth floorplan place cts route check-floorplan image early clean FORCE
+all: route
+
+# content stamps
+# A stamp is rewritten only when the sum of its inputs changes, so a checkout laid anew over an old build rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(BUILD)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FUNC_SDC)
+PLACE_INPUTS := $(BUILD)/floorplan.sum flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC)
+CTS_INPUTS := $(BUILD)/place.sum flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
+ROUTE_INPUTS := $(BUILD)/cts.sum flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_EFFORT) $(SLOW_LIBS))
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+$(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
+	$(call stamp,$(PLACE_INPUTS),)
+$(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
+	$(call stamp,$(CTS_INPUTS),)
+$(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(BUILD)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or lists none"; exit 1; }
+	@mkdir -p $(BUILD)/synth
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE=$(RTL_INCLUDE) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(BUILD)/synth $(call run_synthesis,$(BUILD)/synth/synth.log)
+	mv $@.new $@
+
+# floorplan, scan flops and power grid
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(NETLIST)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log)
+
+# placement and scan stitching
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/floorplan.odb
+	$(call run_layout,flow/place.tcl,$(BUILD)/logs/place.log)
+
+# clock trees with the sram schedule
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
+	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log)
+
+# global and detailed routing
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
+	$(call run_layout,flow/route.tcl,$(BUILD)/logs/route.log)
+
+# checks and pictures
+check-floorplan: $(BUILD)/place.odb
+	STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1; \
+	floorplan=$$?; \
+	STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/reports/check_place.txt 2>&1; \
+	place=$$?; \
+	grep -h -E '^(pass|FAIL|PASS)' $(BUILD)/reports/check_floorplan.txt $(BUILD)/reports/check_place.txt; \
+	test $$floorplan -eq 0 -a $$place -eq 0
+
+STAGE ?= place
+image: $(BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/logs/image_$(STAGE).log 2>&1
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff/$(TOP).early
+
+clean:
+	rm -rf $(BUILD)

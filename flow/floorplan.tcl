@@ -1,0 +1,235 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design $top
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# core size from the netlist with its scan flops
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [[$inst getMaster] getArea] / double($units * $units)}]
+    } else {
+        set cell_area [expr {$cell_area + [scan_area $inst] / double($units * $units)}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set rows [expr {2 * int(ceil(sqrt($core_area * $core_aspect) / $row_height / 2))}]
+
+# The north row is flipped against the core's top edge, so its M4 pins land on tracks only for some row
+# counts. The nearest even row count that puts the pin nearest the macro's lower edge on a track is taken.
+set pin_box [[[[ord::get_db] findMaster $capture_master] findMTerm {rd_out[0]}] getBBox]
+set pin_from_bottom [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+proc pins_on_track {rows} {
+    set pin [expr {$::core_margin + $rows * $::row_height - $::pin_from_bottom - $::m4_track_offset}]
+    expr {abs(fmod($pin + $::m4_track_pitch / 2, $::m4_track_pitch) - $::m4_track_pitch / 2) < 0.001}
+}
+foreach step {0 -2 2 -4 4 -6 6} {
+    if {[pins_on_track [expr {$rows + $step}]]} {
+        incr rows $step
+        break
+    }
+}
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_wire_values
+
+set sizes [open $reports/floorplan.txt w]
+puts $sizes [format "standard cells with scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts $sizes [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
+    $core_width $core_height $rows $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# macros by use
+proc bank_index {inst} {
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+    return $index
+}
+set capture {}
+set replica {}
+set bins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $capture_master && [string match u_capture.* $name]} {
+        dict set capture [bank_index $inst] $inst
+    } elseif {$master eq $capture_master && [string match u_replica.* $name]} {
+        dict set replica [bank_index $inst] $inst
+    } elseif {$master eq $bin_master && [string match u_bins.* $name]} {
+        dict set bins [bank_index $inst] $inst
+    }
+}
+if {[dict size $capture] != 32 || [dict size $replica] != 2 || [dict size $bins] != 8} {
+    error "macros found: [dict size $capture] capture, [dict size $replica] replica, [dict size $bins] bin banks"
+}
+
+# capture bank k = slot * 16 + site * 4 + bank; bin bank k = buffer * 4 + site
+proc row_members {capture replica bins sites replica_slot} {
+    set members {}
+    foreach site $sites {
+        foreach slot {0 1} {
+            foreach bank {0 1 2 3} {
+                lappend members [dict get $capture [expr {$slot * 16 + $site * 4 + $bank}]]
+            }
+        }
+    }
+    if {$replica_slot ne ""} {
+        lappend members [dict get $replica $replica_slot]
+    }
+    foreach buffer {0 1} {
+        foreach site $sites {
+            lappend members [dict get $bins [expr {$buffer * 4 + $site}]]
+        }
+    }
+    return $members
+}
+
+# Macros alternate pins west and pins east with backs abutted, starting pins east, so each pin channel
+# lies between two macros that face it and each group of four capture banks owns two channels.
+proc row_length {members} {
+    set length 0.0
+    set index 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        set length [expr {$length + $width}]
+        if {$index % 2 == 0 && $index < [llength $members] - 1} {
+            set wider [expr {max($::channel_width([$master getName]), $::channel_width([[[lindex $members $index+1] getMaster] getName]))}]
+            set length [expr {$length + $wider}]
+        }
+        incr index
+    }
+    return $length
+}
+
+set south_members [row_members $capture $replica $bins {0 1} 0]
+set north_members [row_members $capture $replica $bins {2 3} 1]
+set row_span [expr {max([row_length $south_members], [row_length $north_members])}]
+set replica_in_band [expr {$core_width < $row_span + $narrow_core_margin}]
+if {$replica_in_band} {
+    set south_members [row_members $capture $replica $bins {0 1} ""]
+    set north_members [row_members $capture $replica $bins {2 3} ""]
+    set row_span [expr {max([row_length $south_members], [row_length $north_members])}]
+}
+puts $sizes [format "macro row %.2f um, replica banks %s" $row_span [expr {$replica_in_band ? "in the band" : "in the rows"}]]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set row_start [expr {$core_left + round(($core_width - $row_span) / 2 / $site_width) * $site_width}]
+set macro_height 42.0
+set channels {}
+
+foreach {members y side} [list $south_members $core_bottom south $north_members [expr {$core_top - $macro_height}] north] {
+    set x $row_start
+    set index 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($units)}]
+        if {$side eq "south"} {
+            set orientation [expr {$index % 2 ? "R0" : "MY"}]
+        } else {
+            set orientation [expr {$index % 2 ? "MX" : "R180"}]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+        if {$index % 2 == 0 && $index < [llength $members] - 1} {
+            set wider [expr {max($channel_width([$master getName]), $channel_width([[[lindex $members $index+1] getMaster] getName]))}]
+            lappend channels [list $side $x [expr {$x + $wider}]]
+            set x [expr {$x + $wider}]
+        }
+        incr index
+    }
+}
+
+# narrow core: the replica pair stands back to back at the west end of the band
+if {$replica_in_band} {
+    set y [expr {($core_bottom + $core_top - $macro_height) / 2}]
+    set x [expr {$core_left + 4 * $channel_width($capture_master)}]
+    foreach slot {0 1} orientation {R0 MY} {
+        set inst [dict get $replica $slot]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth] / double($units)}]
+    }
+}
+
+# rows, taps and keep-outs
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x [expr {$channel_width($capture_master) / 2}] -halo_width_y $macro_halo \
+    -row_min_width $row_min_width
+
+# The channels have no rows, but the global placer would still fill them and leave the legalizer to move
+# cells out by up to a macro height, so each one gets a hard blockage as well.
+set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
+set band_top [expr {$core_top - $macro_height - $macro_halo}]
+foreach channel $channels {
+    lassign $channel side left right
+    if {$side eq "south"} {
+        create_blockage -region [list $left $core_bottom $right $band_bottom]
+        create_blockage -region [list $left $band_bottom $right [expr {$band_bottom + $mouth_depth}]] -soft
+    } else {
+        create_blockage -region [list $left $band_top $right $core_top]
+        create_blockage -region [list $left [expr {$band_top - $mouth_depth}] $right $band_top] -soft
+    }
+}
+puts $sizes "pin channels [llength $channels], band [format %.2f [expr {$band_top - $band_bottom}]] um tall"
+close $sizes
+
+# pins
+set core_right [expr {$core_margin + $core_width}]
+set middle [expr {$die_width / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_north -location [list $middle $die_height] -force_to_die_boundary
+
+set chain_pitch [expr {$core_width / ($core_chains + $host_chains)}]
+for {set chain 0} {$chain < $core_chains + $host_chains} {incr chain} {
+    set x [expr {$core_left + ($chain + 0.5) * $chain_pitch}]
+    if {abs($x - $middle) < 2.0} {
+        set x [expr {$x + 3.0}]
+    }
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_north -location [list [expr {$x - 0.5}] $die_height] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_north -location [list [expr {$x + 0.5}] $die_height] -force_to_die_boundary
+}
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+set band_pins "[format %.2f $band_bottom]-[format %.2f $band_top]"
+set_io_pin_constraint -pin_names [port_names {sin_data[*] sin_site[*] sin_chan[*] sin_valid}] -region left:$band_pins
+set_io_pin_constraint -pin_names [port_names {sout_data[*] sout_site[*] sout_chan[*] sout_valid rpt_data[*] rpt_last rpt_valid rpt_ready}] \
+    -region right:$band_pins
+
+# ahb-lite over the bin banks, where the host sits below
+set bins_start [tcl::mathfunc::min {*}[lmap inst [dict values $bins] { expr {[lindex [$inst getLocation] 0] / double($units)} }]]
+set host_pins [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp}]
+set_io_pin_constraint -pin_names $host_pins -region top:[format %.2f $bins_start]-[format %.2f $core_right]
+set_io_pin_constraint -pin_names [port_names {core_rst_n pps scan_clk scan_en test_mode}] \
+    -region top:[format %.2f [expr {$middle - 20}]]-[format %.2f [expr {$middle + 20}]]
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance 2.16
+
+# scan flops
+set swapped [replace_scan_flops]
+puts "scan flops: $swapped"
+
+source flow/pdn.tcl
+
+set summary [open $reports/floorplan.txt a]
+puts $summary "scan flops $swapped"
+puts $summary [vt_mix]
+close $summary
+
+save_stage floorplan

@@ -1,0 +1,174 @@
+set top lmu
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# kit
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set physical_cells {^(TAPCELL|FILLER|DECAP)}
+set capture_master fakeram7_256x32
+set bin_master fakeram_256x64
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+
+# kit track grid of the sram pin layer
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+
+# floorplan
+set core_utilization 0.63
+set core_aspect 0.5
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+# pin channel between two macros, sized from the pins that escape through it
+set channel_width($capture_master) 5.0
+set channel_width($bin_master) 7.0
+set macro_halo 1.08
+set mouth_depth 4.32
+set narrow_core_margin 20.0
+# row pieces left inside the 7 um channels are dropped, the row ends are kept
+set row_min_width 4.0
+
+# placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASR* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
+
+# clock schedule
+# every sram is clocked this much ahead of the registers, ideal until the tree is built
+set sram_clock_offset -97
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_side M4
+set pin_layer_north M5
+
+# scan
+set core_chains 15
+set host_chains 1
+
+proc read_kit {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach library $::env(SLOW_LIBS) {
+        read_liberty $library
+    }
+}
+
+proc set_wire_values {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    # mesh layers, which the kit leaves without resistance
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc open_stage {stage} {
+    read_kit
+    read_db $::build/$stage.odb
+    read_sdc $::env(FUNC_SDC)
+    set_wire_values
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+}
+
+proc cell_area {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![regexp $::physical_cells [$master getName]]} {
+            set area [expr {$area + [$master getArea] / double($units * $units)}]
+        }
+    }
+    return $area
+}
+
+proc vt_mix {} {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![regexp $::physical_cells $master]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    set line "cells $total"
+    dict for {flavour count} $counts {
+        append line [format "  %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+    }
+    return $line
+}
+
+# register and sram clock arrivals, midway between early and late
+proc clock_arrivals {clock} {
+    set registers {}
+    set srams {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [[$pin instance] liberty_cell]
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        if {[string match fakeram* [get_property $cell name]]} {
+            lappend srams [list [get_full_name [$pin instance]] $arrival]
+        } else {
+            lappend registers $arrival
+        }
+    }
+    list $registers $srams
+}
+
+proc register_mean {clock} {
+    set registers [lindex [clock_arrivals $clock] 0]
+    expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}
+}
+
+# the registers' mean and spread, and each sram against that mean
+proc report_clock_arrivals {clock file} {
+    lassign [clock_arrivals $clock] registers srams
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set out [open $file a]
+    puts $out [format "%s  registers %d  mean %.1f ps  earliest %.1f  latest %.1f  spread %.1f ps" $clock [llength $registers] \
+        $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+    foreach sram [lsort -index 0 $srams] {
+        lassign $sram name arrival
+        puts $out [format "  %-44s %.1f ps  offset %+.1f ps" $name $arrival [expr {$arrival - $mean}]]
+    }
+    close $out
+}
+
+# both modes at the slow and fast corners, for hold repair; the srams have one view for both
+proc open_scenes {stage} {
+    read_kit
+    foreach library $::env(FAST_LIBS) {
+        read_liberty $library
+    }
+    read_db $::build/$stage.odb
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set slow [lmap library $::env(SLOW_LIBS) { expr {[string match *fakeram* $library] ? [continue] : $library} }]
+    set srams [lmap library $::env(SLOW_LIBS) { expr {[string match *fakeram* $library] ? $library : [continue]} }]
+    foreach mode {func shift} {
+        define_scene ${mode}_ss -mode $mode -liberty [concat $slow $srams]
+        define_scene ${mode}_ff -mode $mode -liberty [concat $::env(FAST_LIBS) $srams]
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    set_wire_values
+}

@@ -1,0 +1,28 @@
+Floorplan check on a damaged layout
+===================================
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan and on the placed design. To show
+that it can fail, it was run once on a copy of the placed DEF with two faults put in by hand: capture bank 3 of
+the south row turned to R180, and the register ``u_passthrough.middle_chan[0]`` moved into the first pin channel
+of the south row.
+
+Result
+------
+
+The check failed with exit code 1::
+
+    FAIL macro_rows      u_capture.g_bank\[3\].u_sram.u_macro R180 in the south row
+    FAIL pin_channels    pins of u_capture.g_bank\[2\].u_sram.u_macro and u_capture.g_bank\[3\].u_sram.u_macro face one way; ...
+    FAIL keep_outs       2 cells in channels or halos (u_passthrough.middle_chan\[0\]$_DFF_P_), 19 channels closed, ...
+    FAIL: 3 of the checks failed on build/lmu/faults/place_bad.def
+
+On the unchanged layout every check passes. The moved register is counted twice, once in the channel and once
+in the halo of the macro beside it. The damaged DEF is not kept in the repository.
+
+An earlier form of the keep-out check also failed on the good layout, because it matched the blockages of the
+north and south channels, which share their x range, to both rows. It now matches them by height as well.
+
+Not checked
+-----------
+
+The scan chain check was not shown to fail on a damaged input.
