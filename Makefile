@@ -115,3 +115,28 @@ early: $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off layout: the routed DEF and the merged GDS
+FINAL := $(BUILD)/final
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(BUILD)/route.odb scripts/def_to_gds.py
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/route.def $(FINAL)/$(TOP).def
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" GDS_FILES="$(CELL_GDS)" \
+	$(PYTHON) scripts/def_to_gds.py $(FINAL)/$(TOP).def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mv $@.new $@
+
+# the whole sign-off run
+signoff: $(FINAL)/$(TOP).gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8
+
+# continuous integration
+ci:
+	scripts/ci.sh
+
+.PHONY: gds signoff ci
+
+include tools/checks.mk

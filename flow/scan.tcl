@@ -176,10 +176,21 @@ proc connect_chain {index flops stages} {
         set previous [output_net $inst QN]
     }
 
+    # scan_out is held low outside shift, as the interface requires, so an AND with scan_en closes the chain
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_en]
+    [$gate findITerm Y] connect $gated
+    lassign [[lindex $flops end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
+    $port connect $gated
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         foreach iterm [$old getITerms] {
             set driver [$iterm getInst]

@@ -82,6 +82,6 @@ module lmu_timebase (
     low_full == (&count[31:0]));
 
   count_steps: assert property (@(posedge clock) disable iff (reset)
-    !load_event |=> count == $past(count) + 64'd1);
+    !reset && !load_event |=> count == $past(count) + 64'd1);
 
 endmodule

@@ -49,3 +49,30 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# budgets the specification leaves to the project
+[[timing.port]]
+name = ["rpt_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3704]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3704]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.075]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

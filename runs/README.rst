@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; the record beside it gives the cause and the fix.
+Timing is at SS with 5% OCV and the specification's uncertainties. Placement rows use placement estimates and
+ideal clocks, routed rows extraction. Area is standard cells without taps and fillers.
+
+=====================  ===============  =========  ==========  ========  ==========  =====  ===========
+Record                 Stage reached    WNS (ps)   TNS (ps)    Hold      Overflow    DRC    Area (um2)
+                                                               (ps)
+=====================  ===============  =========  ==========  ========  ==========  =====  ===========
+synthesis.rst          synthesis        -221 est.                                           8,574
+placement.rst          placement        -86.6      -86.6       -3.9      none               9,745
+placement.rst          placement        +23.9      0           -4.4      none               9,714
+placement.rst          placement        +26.2      0           -12.3     none               9,721
+clock_tree.rst         clock tree       +14.5      0           +10.2                        9,896
+route.rst              routing failed                                    none               
+route.rst              routed (24)      +22.6      0           -130.4    none        0      10,062
+route.rst              routed (29)      +17.8      0           +4.7      none        0      11,155
+=====================  ===============  =========  ==========  ========  ==========  =====  ===========
+
+Rows up to the first routing use 24 lanes. The last row is the sign-off command's timing on the routed 29-lane
+layout. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
+sign-off runs.
+
+Cell counts at 29 lanes
+-----------------------
+
+=================================  ========  ===========
+Step                               Cells     Area (um2)
+=================================  ========  ===========
+synthesized (with 42 macros)       66,122    26,670 total
+after scan insertion               66,080    10,394
+placed                             70,179    10,724
+after the clock tree               70,736    10,861
+routed                             74,361    11,155
+=================================  ========  ===========
+
+The core is 299.86 x 147.96 um (548 rows) and the die 304.18 x 152.28 um, at 63.0% starting utilization. The
+placed design reads setup WNS +25.8 ps and TNS 0 at SS, and SLVT is 7.0% of the placed cells.

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+# reference model and its tables
+step model python3 -m pytest -q model/test_model.py
+step tables python3 model/gen_tables.py
+
+# generated cases match their generator
+step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases'
+
+# function: lock, design, bench, coverage and mutants
+step function signoff run signoff/lmu.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
+
+# the flow at full size, its checks and the early sign-off run
+step flow make route
+step floorplan make check-floorplan
+step early make early
+
+if [ $failed -ne 0 ]; then
+  echo "failed:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
