@@ -187,10 +187,18 @@ proc connect_chain {index flops stages} {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
+    # the port buffering passes over a gate that it did not place, so the port gets its own buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $gated
+    $port connect $buffered
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         foreach iterm [$old getITerms] {
             set driver [$iterm getInst]

@@ -17,6 +17,7 @@ clock_tree.rst         clock tree       +14.5      0           +10.2            
 route.rst              routing failed                                    none               
 route.rst              routed (24)      +22.6      0           -130.4    none        0      10,062
 route.rst              routed (29)      +17.8      0           +4.7      none        0      11,155
+signoff_first.rst      whole sign-off   +17.8      0           +6.1      none        0      11,139
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The last row is the sign-off command's timing on the routed 29-lane

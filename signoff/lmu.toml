@@ -36,7 +36,40 @@ reason = "GPS 1PPS pin, three-flop synchroniser into core_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
+to = ["u_host.u_host_reset_sync.stage[0]"]
 reason = "host reset reaches core_clk as a flag through a two-flop synchroniser"
+
+# handshakes between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.desc_ack", "u_host.desc_request", "u_host.load_ack", "u_host.load_request", "u_host.status_ack", "u_host.status_request"]
+reason = "four-phase request and acknowledge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[2]"]
+to = ["u_host.u_core_reset_sync.stage[0]"]
+reason = "the synchronised core reset reaches hclk as a status flag through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.desc_channel", "u_host.desc_job_id", "u_host.desc_start", "u_host.desc_deadline", "u_host.desc_period", "u_host.desc_threshold", "u_host.desc_min_peak", "u_host.desc_burst"]
+reason = "descriptor slot, held from submit until the acknowledge; copied when the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.load_value"]
+reason = "load slot, held while its request is up; copied when the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.status_holding"]
+reason = "status holding register, held while its request is up; copied when the synchronised request is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
