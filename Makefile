@@ -133,10 +133,15 @@ $(FINAL)/$(TOP).gds: $(BUILD)/route.odb scripts/def_to_gds.py
 signoff: $(FINAL)/$(TOP).gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j 8
 
+# hold-buffer share of the final netlist
+hold-share: $(FINAL)/$(TOP).gds
+	$(OPENROAD) -no_splash -exit scripts/hold_share.tcl 2>&1 | tee $(BUILD)/reports/hold_share.txt | grep -E '^(hold|pass|FAIL)'; \
+	grep -q '^pass' $(BUILD)/reports/hold_share.txt
+
 # continuous integration
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff ci
+.PHONY: gds signoff ci hold-share
 
 include tools/checks.mk

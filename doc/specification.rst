@@ -389,3 +389,12 @@ its width. Pins are on M4 on the west and east edges and on M5 on the north
 edge. Signals use M1 to M7.
 
 The measured outline, cell counts and utilization are recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section on. At that point the
+synthesized netlist holds 66,080 cells with scan flops (10,394 um2 of standard
+cells), the routed block 74,568 cells (11,187 um2), the core is 299.86 x 147.96
+um and the die 304.18 x 152.28 um. A later change to the RTL needs a reason from
+a report, a review or a failing test, recorded in runs/.

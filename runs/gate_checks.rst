@@ -139,3 +139,23 @@ Not checked
 The simulations have zero delay, so hold in shift mode is left to timing analysis. Capture cycles of scan
 (scan_en low in test mode) were not simulated. The four-state run covers one job and does not aim at coverage.
 The equivalence proof holds for scan_en at 0 only, and takes the SRAM macros at their pins.
+
+Rerun on the final layout
+-------------------------
+
+After scan_out was gated by scan_en and given a port buffer (commit f1d278f), the three checks were run again on
+the new routed netlist: ``scan-shift`` passed with all 16 chains at their reported lengths, ``xprop`` passed on
+the RTL, the synthesized netlist and the routed netlist with no unknown control output in 19,225 core_clk
+cycles, and ``equivalence`` ended EQUIVALENT (exit 0) with scan_en held at 0.
+
+Hold-buffer share
+-----------------
+
+``make hold-share`` (scripts/hold_share.tcl) sums the area of the buffers that hold repair inserted, which the
+repair names hold followed by a number, over the standard-cell area without fill, decap, taps and macros. On the
+final layout of commit f1d278f::
+
+    hold buffers 3748, 303.2 um2 of 11187.2 um2 standard-cell area, 2.71% (limit 6.0%)
+
+With the limit set to 2% (HOLD_SHARE_LIMIT=2) the target failed with exit 1, as it must. The count rests on the
+repair's naming; a hold buffer renamed by a later step would be missed.

@@ -32,6 +32,7 @@ step function signoff run signoff/lmu.toml --only lock,design,bench,coverage,mut
 step flow make route
 step routed bash -c 'grep -q "Number of violations = 0\.$" <(grep "Number of violations" build/lmu/logs/route.log | tail -1) && awk "/^setup wns/ { exit !(\$3 >= 0 && \$9 >= 0) }" build/lmu/reports/route.txt'
 step equivalence make equivalence
+step hold make hold-share
 step floorplan make check-floorplan
 step early make early
 
