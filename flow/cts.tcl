@@ -38,7 +38,7 @@ if {[llength $delays]} {
 
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 set hold_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

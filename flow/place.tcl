@@ -29,7 +29,8 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_clk -buffer_name scan_clo
 # Cells that the global placer leaves over the macros, next to pins deep in a row, are legalized before
 # timing repair, so that the repair sees the wires they really get.
 estimate_parasitics -placement
-repair_design -case_ports
+# a 10% slew margin, because the scan_en tree ended 8% over the limit at sign-off without one
+repair_design -case_ports -slew_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

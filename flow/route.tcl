@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 report_tns > $reports/route_scenes.txt

@@ -18,6 +18,8 @@ route.rst              routing failed                                    none
 route.rst              routed (24)      +22.6      0           -130.4    none        0      10,062
 route.rst              routed (29)      +17.8      0           +4.7      none        0      11,155
 signoff_first.rst      whole sign-off   +17.8      0           +6.1      none        0      11,139
+signoff_final.rst      whole sign-off   +28.2      0           +5.9      none        0      11,187
+signoff_final.rst      slack rerun      +19.4      0           +4.9      none        0      11,218
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The last row is the sign-off command's timing on the routed 29-lane
