@@ -280,7 +280,7 @@ if {$stage ne "floorplan"} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set flop $inst
-            } elseif {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            } elseif {[$iterm isInputSignal] && ([regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lassign [scan_loads [$output getNet]] found more
