@@ -13,7 +13,8 @@ technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
-options.lefdef_config.macro_resolution_mode = 1
+# macros are streamed as empty cells of their own name (black boxes), since the kit ships no SRAM layout
+options.lefdef_config.macro_resolution_mode = 0
 
 layout = db.Layout()
 layout.read(def_file, options)
