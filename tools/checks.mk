@@ -3,9 +3,9 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: netlist scan-shift xprop equivalence
 
-# netlist of the routed database
+# netlist of the final database (the ECO stage's)
 netlist: $(BUILD)/route.v
-$(BUILD)/route.v $(BUILD)/route_functional.v &: $(BUILD)/route.odb scripts/write_netlist.tcl
+$(BUILD)/route.v $(BUILD)/route_functional.v &: $(BUILD)/eco.odb scripts/write_netlist.tcl
 	$(LAYOUT) -threads $(CHECK_THREADS) -no_splash -exit -log $(BUILD)/logs/write_netlist.log scripts/write_netlist.tcl > /dev/null
 
 # cell models

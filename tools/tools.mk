@@ -12,3 +12,7 @@ run_synthesis = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SY
 
 # layout: one script of flow/ in a fresh session, its log beside the stage's results
 run_layout = $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# a report or check script on a saved database, in a session of its own
+REPORT_THREADS := 4
+run_report = $(LAYOUT) -threads $(REPORT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
