@@ -39,8 +39,8 @@ export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all synth floorplan place cts route check-floorplan image early clean FORCE
-all: route
+.PHONY: all synth floorplan place cts route eco check-floorplan image early clean FORCE
+all: eco
 
 # content stamps
 # A stamp is rewritten only when the sum of its inputs changes, so a checkout laid anew over an old build rebuilds nothing.
@@ -55,6 +55,7 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/sc
 PLACE_INPUTS := $(BUILD)/floorplan.sum flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC)
 CTS_INPUTS := $(BUILD)/place.sum flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(BUILD)/cts.sum flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/route.sum flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_EFFORT) $(SLOW_LIBS))
@@ -66,6 +67,8 @@ $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
 	$(call stamp,$(CTS_INPUTS),)
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
 	$(call stamp,$(ROUTE_INPUTS),)
+$(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
+	$(call stamp,$(ECO_INPUTS),)
 
 # synthesis
 synth: $(NETLIST)
@@ -97,6 +100,11 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
 	$(call run_layout,flow/route.tcl,$(BUILD)/logs/route.log)
 
+# ECO stage for the last timing misses on the routed database
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.sum $(BUILD)/route.odb
+	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log)
+
 # checks and pictures
 check-floorplan: $(BUILD)/place.odb
 	STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1; \
@@ -122,9 +130,9 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(FINAL)/$(TOP).gds
-$(FINAL)/$(TOP).gds: $(BUILD)/route.odb scripts/def_to_gds.py
+$(FINAL)/$(TOP).gds: $(BUILD)/eco.odb scripts/def_to_gds.py
 	@mkdir -p $(FINAL)
-	cp $(BUILD)/route.def $(FINAL)/$(TOP).def
+	cp $(BUILD)/eco.def $(FINAL)/$(TOP).def
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" GDS_FILES="$(CELL_GDS)" \
 	$(PYTHON) scripts/def_to_gds.py $(FINAL)/$(TOP).def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt
 	mv $@.new $@
@@ -138,10 +146,37 @@ hold-share: $(FINAL)/$(TOP).gds
 	$(OPENROAD) -no_splash -exit scripts/hold_share.tcl 2>&1 | tee $(BUILD)/reports/hold_share.txt | grep -E '^(hold|pass|FAIL)'; \
 	grep -q '^pass' $(BUILD)/reports/hold_share.txt
 
+# clock arrivals and sram slack on the final database, one corner and mode a session, and the skew table
+CLOCK_SESSIONS := ss_func ff_func ss_shift ff_shift
+CLOCK_REPORTS := $(foreach session,$(CLOCK_SESSIONS),$(BUILD)/reports/clock_$(session).tsv)
+$(BUILD)/reports/clock_%.tsv: $(BUILD)/eco.odb scripts/clock_report.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	STAGE=eco CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CLOCK_REPORT=$@.new \
+	$(call run_report,scripts/clock_report.tcl,$(BUILD)/logs/clock_$*.log)
+	mv $@.new $@
+
+SKEW_TABLE := doc/skew_table.rst
+clock-report: $(CLOCK_REPORTS) scripts/skew_table.py signoff/pending
+	python3 scripts/skew_table.py "final database of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints rtl || echo ' with uncommitted flow changes')" \
+		$(BUILD)/reports/clock_ss_func.tsv $(BUILD)/reports/clock_ff_func.tsv $(BUILD)/reports/clock_ss_shift.tsv $(SKEW_TABLE) \
+		signoff/pending
+
+# worst slack of each mode and corner, against the pending list
+check-slack: $(CLOCK_REPORTS) scripts/check_slack.py
+	python3 scripts/check_slack.py signoff/pending $(CLOCK_REPORTS)
+
+# the final database: constraints, endpoints, macros, supplies and wires
+check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
+	STAGE=eco $(call run_report,scripts/check_routed.tcl,$(BUILD)/logs/check_routed.log); \
+	status=$$?; grep -E '^(pass|FAIL|check_routed)' $(BUILD)/logs/check_routed.log; \
+	if test -f $(BUILD)/reports/eco_drc.rpt && test ! -s $(BUILD)/reports/eco_drc.rpt; then \
+		echo "pass router_clean: the router's report of the final routing lists no violation"; \
+	else echo "FAIL router_clean: $(BUILD)/reports/eco_drc.rpt is missing or lists violations"; status=1; fi; \
+	exit $$status
+
 # continuous integration
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff ci hold-share
+.PHONY: gds signoff ci hold-share clock-report check-slack check-routed
 
 include tools/checks.mk

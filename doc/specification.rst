@@ -390,6 +390,34 @@ edge. Signals use M1 to M7.
 
 The measured outline, cell counts and utilization are recorded in runs/.
 
+Clock tree
+----------
+
+All figures are at SS on the routed database, with extracted wires, and are
+measured by the project's clock report (``make clock-report``), one corner and
+one mode a session. An arrival is a clock pin's, midway between the early and
+late derated arrivals.
+
+* Nominal insertion: the mean arrival of the core_clk registers, at most
+  300 ps.
+* Unscheduled skew: the spread of the core_clk register arrivals, at most
+  60 ps.
+* Offsets: every SRAM, replica banks included, is clocked 85 to 95 ps ahead of
+  the register mean. No register has a late offset; a late offset, for a loop
+  register that needs one, would be at most 380 ps less the nominal insertion
+  less 30 ps. Every offset lies within 100 ps of the nominal insertion.
+* Insertion with offsets: the nominal insertion, the latest late offset and half
+  the unscheduled skew add up to at most 380 ps.
+* Skew table: each offset with the SRAM it serves, the worst setup and hold
+  slack at the SRAM's input pins and of its read paths at SS and FF. It is
+  generated from the routed database into doc/skew_table.rst and is not edited
+  by hand.
+
+hclk is delayed at its root to the core_clk register mean, so that in shift
+mode, where both trees carry scan_clk, paths between the two domains hold
+without padding. That delay is no offset against core_clk: every crossing
+between the two clocks is bounded without clock latency.
+
 RTL freeze
 ----------
 

@@ -15,7 +15,8 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -max_skew $clock_max_skew -latency_as_skew -no_gate_clones
+    -max_skew $clock_max_skew -latency_as_skew -no_gate_clones \
+    -distance_between_buffers $clock_buffer_distance
 
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -44,6 +44,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASR* *DFF*_ASAP7_7
 # clock schedule
 # every sram is clocked this much ahead of the registers, ideal until the tree is built
 set sram_clock_offset -97
+# longest wire between two cells of the clock tree, in um
+set clock_buffer_distance 80
+
+# ECO: hold margin of a repair on the routed database, in ps
+set eco_hold_margin 5
+
+# via resistance in ohms, the kit's values; the database has none, and extraction reads it from there
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # routing
 set signal_layers M2-M7

@@ -28,9 +28,11 @@ step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-co
 # function: lock, design, bench, coverage and mutants
 step function signoff run signoff/lmu.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
 
-# the flow at full size, its checks and the early sign-off run
-step flow make route
-step routed bash -c 'grep -q "Number of violations = 0\.$" <(grep "Number of violations" build/lmu/logs/route.log | tail -1) && awk "/^setup wns/ { exit !(\$3 >= 0 && \$9 >= 0) }" build/lmu/reports/route.txt'
+# the flow at full size through detailed routing and the ECO stage, its checks and the early sign-off run
+step flow make eco
+step routed make check-routed
+step slack make check-slack
+step clocks make clock-report
 step equivalence make equivalence
 step hold make hold-share
 step floorplan make check-floorplan

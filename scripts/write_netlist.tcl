@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 read_kit
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # fillers, decaps and taps carry no logic
 set physical {}

@@ -1,0 +1,218 @@
+"""Join the clock reports of one layout, check the clock plan's limits and write the skew table.
+
+usage: skew_table.py RUN SS_FUNC FF_FUNC SS_SHIFT TABLE PENDING
+
+The reports are written by scripts/clock_report.tcl, one corner and one mode a session. RUN names the layout in the
+table's heading. A missed limit whose name has a row in PENDING is reported as pending. Exit 1 if a limit is missed
+and not pending, or a report lacks a line this script needs.
+"""
+
+import sys
+
+# the specification's clock tree limits (section Clock tree), in ps at SS
+NOMINAL_MAX = 300.0
+INSERTION_MAX = 380.0
+UNSCHEDULED_SKEW_MAX = 60.0
+SRAM_OFFSET = (-95.0, -85.0)
+OFFSET_SPAN = 100.0
+LATE_OFFSET_MARGIN = 30.0
+
+
+def read_report(path):
+    clocks, srams, slack, heading = {}, [], None, None
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            line = line.rstrip("\n")
+            if line.startswith("# stage"):
+                heading = line[2:]
+                continue
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            kind = fields[0]
+            try:
+                if kind == "clock":
+                    name, count, mean, earliest, latest, late = fields[1:]
+                    clocks[name] = dict(count=int(count), mean=float(mean), earliest=float(earliest),
+                                        latest=float(latest), late=float(late))
+                elif kind == "sram":
+                    (name, master, arrival, pins, in_setup, in_setup_pin, in_hold, in_hold_pin,
+                     out_setup, out_setup_end, out_hold, out_hold_end) = fields[1:]
+                    srams.append(dict(name=name, master=master, arrival=float(arrival), pins=int(pins),
+                                      in_setup=float(in_setup), in_setup_pin=in_setup_pin, in_hold=float(in_hold),
+                                      in_hold_pin=in_hold_pin, out_setup=float(out_setup), out_setup_end=out_setup_end,
+                                      out_hold=float(out_hold), out_hold_end=out_hold_end))
+                elif kind == "slack":
+                    _, setup, _, hold = fields[1:]
+                    slack = dict(setup=float(setup), hold=float(hold))
+                else:
+                    raise ValueError("unknown line kind " + kind)
+            except ValueError as error:
+                sys.exit("%s:%d: unreadable line (%s): %s" % (path, number, error, line))
+    if heading is None or slack is None:
+        sys.exit("%s: no heading or no slack line; the report is cut short" % path)
+    return dict(clocks=clocks, srams=srams, slack=slack, heading=heading)
+
+
+def main():
+    if len(sys.argv) != 7:
+        sys.exit(__doc__)
+    run, ss_path, ff_path, shift_path, table_path, pending_path = sys.argv[1:]
+    with open(pending_path) as pending:
+        listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+    ss, ff, shift = read_report(ss_path), read_report(ff_path), read_report(shift_path)
+    for report, path in ((ss, ss_path), (ff, ff_path)):
+        if "core_clk" not in report["clocks"] or "hclk" not in report["clocks"]:
+            sys.exit("%s: core_clk or hclk is missing" % path)
+        if not report["srams"]:
+            sys.exit("%s: no SRAM lines" % path)
+    if "scan_clk" not in shift["clocks"]:
+        sys.exit("%s: scan_clk is missing" % shift_path)
+    fast = {sram["name"]: sram for sram in ff["srams"]}
+    if sorted(fast) != sorted(sram["name"] for sram in ss["srams"]):
+        sys.exit("the SRAMs of the SS and FF reports differ")
+
+    results = []
+
+    def check(name, ok, text):
+        results.append((name, ok, text))
+        print("%s %s: %s" % ("pass" if ok else ("pending" if name in listed else "FAIL"), name, text))
+
+    core = ss["clocks"]["core_clk"]
+    nominal = core["mean"]
+    skew = core["latest"] - core["earliest"]
+    offsets = [sram["arrival"] - nominal for sram in ss["srams"]]
+    late_offsets = [offset for offset in offsets if offset > 0]
+    insertion = nominal + max(late_offsets + [0.0]) + skew / 2
+    check("nominal_insertion", nominal <= NOMINAL_MAX,
+          "core_clk register mean %.1f ps at SS (at most %.0f)" % (nominal, NOMINAL_MAX))
+    check("insertion_with_offsets", insertion <= INSERTION_MAX,
+          "nominal %.1f + latest offset %.1f + half the skew %.1f = %.1f ps (at most %.0f)"
+          % (nominal, max(late_offsets + [0.0]), skew / 2, insertion, INSERTION_MAX))
+    check("unscheduled_skew", skew <= UNSCHEDULED_SKEW_MAX,
+          "core_clk registers %.1f to %.1f ps, %.1f ps apart at SS (at most %.0f)"
+          % (core["earliest"], core["latest"], skew, UNSCHEDULED_SKEW_MAX))
+    outside = [(sram["name"], offset) for sram, offset in zip(ss["srams"], offsets)
+               if not SRAM_OFFSET[0] <= offset <= SRAM_OFFSET[1]]
+    check("sram_offsets", not outside,
+          "%d SRAMs, offsets %.1f to %.1f ps at SS (window %.0f to %.0f); %d outside%s"
+          % (len(offsets), min(offsets), max(offsets), SRAM_OFFSET[0], SRAM_OFFSET[1], len(outside),
+             ": " + ", ".join("%s %.1f" % item for item in outside[:4]) + (" and more" if len(outside) > 4 else "")
+             if outside else ""))
+    check("offset_span", all(abs(offset) <= OFFSET_SPAN for offset in offsets),
+          "every offset within %.0f ps of the nominal latency" % OFFSET_SPAN)
+    late_limit = INSERTION_MAX - nominal - LATE_OFFSET_MARGIN
+    check("late_offsets", all(offset <= late_limit for offset in late_offsets),
+          "%d late offsets (at most %.1f ps each)" % (len(late_offsets), late_limit))
+    worst = {
+        "in_setup_ss": min(sram["in_setup"] for sram in ss["srams"]),
+        "in_hold_ff": min(sram["in_hold"] for sram in ff["srams"]),
+        "out_setup_ss": min(sram["out_setup"] for sram in ss["srams"]),
+        "out_hold_ff": min(sram["out_hold"] for sram in ff["srams"]),
+    }
+    check("sram_slack", min(worst.values()) >= 0,
+          "worst SRAM input setup %.1f ps at SS, input hold %.1f ps at FF, output setup %.1f ps at SS, "
+          "output hold %.1f ps at FF" % (worst["in_setup_ss"], worst["in_hold_ff"], worst["out_setup_ss"],
+                                         worst["out_hold_ff"]))
+
+    host = ss["clocks"]["hclk"]
+    scan = shift["clocks"]["scan_clk"]
+    lines = [
+        ".. Generated by scripts/skew_table.py from scripts/clock_report.tcl on the routed database; do not edit.",
+        "",
+        "Skew table",
+        "==========",
+        "",
+        "Layout: %s, read in three sessions (%s; %s; %s)."
+        % (run, ss["heading"].split(";")[0], ff["heading"].split(";")[0], shift["heading"].split(";")[0]),
+        "",
+        "Times are in ps. An arrival is the clock pin's, midway between the early and late derated",
+        "arrivals; an offset is an SRAM's arrival less the mean of the core_clk registers at the same corner.",
+        "Parasitics are extracted from the routed database with the kit's rules.",
+        "",
+        "Clock trees",
+        "-----------",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - clock (mode)",
+        "     - registers",
+        "     - mean at SS",
+        "     - spread at SS",
+        "     - mean at FF",
+        "     - spread at FF",
+    ]
+    for name, fast_clock in (("core_clk", ff["clocks"]["core_clk"]), ("hclk", ff["clocks"]["hclk"])):
+        slow = ss["clocks"][name]
+        lines += ["   * - %s (func)" % name, "     - %d" % slow["count"], "     - %.1f" % slow["mean"],
+                  "     - %.1f" % (slow["latest"] - slow["earliest"]), "     - %.1f" % fast_clock["mean"],
+                  "     - %.1f" % (fast_clock["latest"] - fast_clock["earliest"])]
+    lines += ["   * - scan_clk (shift)", "     - %d" % scan["count"], "     - %.1f" % scan["mean"],
+              "     - %.1f" % (scan["latest"] - scan["earliest"]), "     - not measured", "     - not measured"]
+    lines += [
+        "",
+        "hclk is delayed at its root to the core_clk mean, so that both trees carry scan_clk alike in shift mode;",
+        "that delay is no offset against core_clk, whose crossings are bounded without clock latency.",
+        "",
+        "Limits",
+        "------",
+        "",
+    ]
+    for name, ok, text in results:
+        lines.append("* %s: %s. %s" % (name.replace("_", " "), "met" if ok else
+                                       "MISSED (listed as pending)" if name in listed else "MISSED", text))
+    lines += [
+        "",
+        "Offsets",
+        "-------",
+        "",
+        "Every SRAM is clocked early; no register has a late offset. Each row is one offset and the endpoints",
+        "it serves: the SRAM's input pins (setup and hold at the macro) and the registers that its read data",
+        "reaches (the worst of each named).",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - SRAM",
+        "     - offset SS",
+        "     - offset FF",
+        "     - inputs: setup SS / FF",
+        "     - inputs: hold SS / FF",
+        "     - read paths: setup SS / FF",
+        "     - read paths: hold SS / FF",
+        "     - worst endpoints",
+    ]
+    fast_core = ff["clocks"]["core_clk"]["mean"]
+    for sram in ss["srams"]:
+        other = fast[sram["name"]]
+        lines += [
+            "   * - %s (%s)" % (sram["name"], sram["master"]),
+            "     - %.1f" % (sram["arrival"] - nominal),
+            "     - %.1f" % (other["arrival"] - fast_core),
+            "     - %.1f / %.1f" % (sram["in_setup"], other["in_setup"]),
+            "     - %.1f / %.1f" % (sram["in_hold"], other["in_hold"]),
+            "     - %.1f / %.1f" % (sram["out_setup"], other["out_setup"]),
+            "     - %.1f / %.1f" % (sram["out_hold"], other["out_hold"]),
+            "     - %d input pins; setup %s, hold %s; read %s" % (sram["pins"], sram["in_setup_pin"],
+                                                              other["in_hold_pin"], other["out_hold_end"]),
+        ]
+    lines += [
+        "",
+        "Whole-design worst slack in the same sessions: setup %.1f ps at SS, %.1f at FF; hold %.1f at SS, %.1f at FF."
+        % (ss["slack"]["setup"], ff["slack"]["setup"], ss["slack"]["hold"], ff["slack"]["hold"]),
+        "",
+    ]
+    with open(table_path, "w") as table:
+        table.write("\n".join(lines))
+    print("wrote %s" % table_path)
+    failed = [name for name, ok, _ in results if not ok and name not in listed]
+    pending = [name for name, ok, _ in results if not ok and name in listed]
+    if failed:
+        print("clock plan: FAIL (%s)" % ", ".join(failed))
+        sys.exit(1)
+    print("clock plan: pass%s" % (" with pending misses (%s)" % ", ".join(pending) if pending else ""))
+
+
+if __name__ == "__main__":
+    main()
