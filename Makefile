@@ -107,9 +107,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum $(BUILD)/route.odb
 
 # checks and pictures
 check-floorplan: $(BUILD)/place.odb
-	STAGE=floorplan $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1; \
+	STAGE=floorplan $(call run_report,scripts/check_floorplan.tcl,$(BUILD)/reports/check_floorplan.txt); \
 	floorplan=$$?; \
-	STAGE=place $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/reports/check_place.txt 2>&1; \
+	STAGE=place $(call run_report,scripts/check_floorplan.tcl,$(BUILD)/reports/check_place.txt); \
 	place=$$?; \
 	grep -h -E '^(pass|FAIL|PASS)' $(BUILD)/reports/check_floorplan.txt $(BUILD)/reports/check_place.txt; \
 	test $$floorplan -eq 0 -a $$place -eq 0
@@ -143,8 +143,9 @@ signoff: $(FINAL)/$(TOP).gds
 
 # hold-buffer share of the final netlist
 hold-share: $(FINAL)/$(TOP).gds
-	$(OPENROAD) -no_splash -exit scripts/hold_share.tcl 2>&1 | tee $(BUILD)/reports/hold_share.txt | grep -E '^(hold|pass|FAIL)'; \
-	grep -q '^pass' $(BUILD)/reports/hold_share.txt
+	$(call run_report,scripts/hold_share.tcl,$(BUILD)/reports/hold_share.txt); \
+	status=$$?; grep -E '^(hold|pass|FAIL)' $(BUILD)/reports/hold_share.txt; \
+	test $$status -eq 0 && grep -q '^pass' $(BUILD)/reports/hold_share.txt
 
 # clock arrivals and sram slack on the final database, one corner and mode a session, and the skew table
 CLOCK_SESSIONS := ss_func ff_func ss_shift ff_shift
