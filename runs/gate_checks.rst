@@ -159,3 +159,20 @@ final layout of commit f1d278f::
 
 With the limit set to 2% (HOLD_SHARE_LIMIT=2) the target failed with exit 1, as it must. The count rests on the
 repair's naming; a hold buffer renamed by a later step would be missed.
+
+Second session: the final layout
+--------------------------------
+
+Rerun on the netlist of the ECO stage's database of the layout with the clock tree of run D
+(runs/clock_tree.rst), commit 295350b, four threads each:
+
+========================  ==========  =========  =============================================================
+Make target               Result      Wall time  Run on
+========================  ==========  =========  =============================================================
+``scan-shift``            pass        4 s        final netlist, 1,130 scan_clk cycles, 0 chains failed
+``xprop``                 pass        17 s       RTL, synthesized and final netlists: 19,225 core_clk cycles,
+                                                 one report of 5 words, 0 unknown control outputs each
+``equivalence``           pass        66 s       final netlist against the RTL (exit code 0)
+``hold-share``            pass        2 s        hold buffers 3,875, 316.9 of 11,146.1 um2, 2.84% (limit 6%)
+``check-floorplan``       pass        5 s        floorplan and placed DEF, 16 chains of 777 to 1,002 flops
+========================  ==========  =========  =============================================================
