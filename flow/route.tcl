@@ -35,9 +35,7 @@ puts $summary [format "setup wns %.1f ps  tns %.1f ps  hold wns %.1f ps  tns %.1
 puts $summary [vt_mix]
 puts $summary [format "standard cell area %.1f um2" [cell_area]]
 close $summary
-file delete $reports/route_clocks.txt
-report_clock_arrivals core_clk $reports/route_clocks.txt
-report_clock_arrivals hclk $reports/route_clocks.txt
+# clock arrivals are measured by make clock-report, one corner a session: this session holds both corners
 report_checks -path_delay max -group_path_count 20 -format end > $reports/route_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/route_hold_endpoints.txt
 

@@ -20,10 +20,12 @@ route.rst              routed (29)      +17.8      0           +4.7      none   
 signoff_first.rst      whole sign-off   +17.8      0           +6.1      none        0      11,139
 signoff_final.rst      whole sign-off   +28.2      0           +5.9      none        0      11,187
 signoff_final.rst      slack rerun      +19.4      0           +4.9      none        0      11,218
+clock_tree.rst         routed, ECO      +11.0      0           +7.1      none        0      11,146
+signoff_final.rst      whole sign-off   +16.6      0           +6.8      none        0      11,146
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
-Rows up to the first routing use 24 lanes. The last row is the sign-off command's timing on the routed 29-lane
-layout. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
+Rows up to the first routing use 24 lanes. The last two rows are the second session's layout (clock tree of run
+D in clock_tree.rst): the project's clock report, one corner a session, and the sign-off command's whole run. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
 
 Cell counts at 29 lanes

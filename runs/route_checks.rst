@@ -14,12 +14,13 @@ On the final database::
     pass macros_legal: 42 macros, 0 faults
     pass supplies_connected: 0 of 337420 supply pins are on no supply net of their kind
     pass nets_routed: 0 nets of two pins or more have no wire, 84029 have
+    pass slvt_share: 4340 of 74293 standard cells are SLVT, 5.8% (at most 25.0%)
     pass shift_constraints_match: 0 object queries of the shift-mode constraints match nothing
     check_routed: pass
     pass router_clean: the router's report of the final routing lists no violation
 
 Each spoiled input (``BREAK=...`` spoils the loaded design in memory; the router's report was replaced by a
-non-empty one in a scratch build folder):
+non-empty one in a scratch build folder; the SLVT limit was set to 5% by ``SLVT_LIMIT_PCT``):
 
 =========  ===========================================================================================  ======
 Input      Result                                                                                       Exit
@@ -30,6 +31,7 @@ macro      FAIL macros_legal: bank 0 of the bins is PLACED and overlaps bank 1 (
 supply     FAIL supplies_connected: 1 of 337420 supply pins are on no supply net: _075630_/VDD          2
 wire       FAIL nets_routed: 1 nets of two pins or more have no wire: _000001_                          2
 router     FAIL router_clean: eco_drc.rpt is missing or lists violations                                2
+slvt       FAIL slvt_share: 4340 of 74293 standard cells are SLVT, 5.8% (at most 5.0%), with a 5% limit   2
 =========  ===========================================================================================  ======
 
 The first form of the constraint check looked for the calling file in the Tcl frame and missed the spoiled

@@ -1,5 +1,6 @@
 # Checks of the routed database that the flow must pass before sign-off:
-# constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies and unrouted nets.
+# constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies, unrouted nets and
+# the SLVT share.
 # Environment: STAGE (database, default route); BREAK (one of sdc, endpoint, macro, supply, wire) spoils the loaded
 # design in memory first, so that each check can be seen to fail. Prints a pass or FAIL line for each check and
 # exits 1 on any FAIL.
@@ -170,6 +171,24 @@ foreach net [$block getNets] {
 }
 result nets_routed [expr {![llength $unrouted] && $routed > 0}] \
     "[llength $unrouted] nets of two pins or more have no wire, $routed have[expr {[llength $unrouted] ? ": [lrange $unrouted 0 4]" : ""}]"
+
+# SLVT share of the standard cells, fill, decap and taps aside (SLVT_LIMIT_PCT, default the specification's 25%)
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT_PCT)] && $::env(SLVT_LIMIT_PCT) ne "" ? $::env(SLVT_LIMIT_PCT) : 25.0}]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp $physical_cells $master]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+result slvt_share [expr {$cells > 0 && $share <= $slvt_limit}] \
+    [format "%d of %d standard cells are SLVT, %.1f%% (at most %.1f%%)" $slvt $cells $share $slvt_limit]
 
 # the shift-mode constraints, last, on their own: only their object queries are judged here
 set before [llength $::unmatched]
