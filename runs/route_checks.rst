@@ -65,3 +65,11 @@ On this layout the stage found no miss (setup 11.0 ps, hold 7.1 ps over both mod
 routed database unchanged. Its repair branch was run once in a scratch build with the hold threshold raised to
 10 ps: it added 781 cells, legalised them with every other cell locked, rerouted incrementally with no router
 violation, and read hold 9.4 ps and setup 11.0 ps afterwards. That forced result is not the final layout.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 576108a, with an empty HOME and an empty build folder, 2026-12-23:
+``ci: 12 passed, 0 failed`` in 13 minutes 24 seconds (model, tables, cases, function, flow through the ECO
+stage, routed, slack, clocks, equivalence, hold, floorplan, early). The regenerated skew table differed from the
+committed one only in the commit named in its heading.
