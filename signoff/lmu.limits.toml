@@ -67,3 +67,9 @@ output_ns = [0.0, 1.1]
 figure = "correlation_cycles_at_24_lanes"
 value = "bench_correlation_cycles * bench_lanes / 24"
 max = 4000
+
+# outline at RTL freeze: 63% starting utilization of the frozen netlist with its scan flops and the 42 SRAMs,
+# core 299.86 x 147.96 um, die 304.18 x 152.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 46330
