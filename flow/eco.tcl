@@ -11,6 +11,7 @@ foreach {layer ohms} $cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+reread_constraints
 
 set report [open $reports/eco.txt w]
 set setup [sta::worst_slack -max]
@@ -52,6 +53,7 @@ if {$setup < 0 || $hold < 0} {
     global_connect
     check_placement
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    reread_constraints
     puts $report [format "after: setup wns %.1f ps, hold wns %.1f ps; %d cells added" \
         [sta::worst_slack -max] [sta::worst_slack -min] [expr {[llength [$block getInsts]] - [llength $before]}]]
 } else {

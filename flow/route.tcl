@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
@@ -29,6 +30,7 @@ check_placement
 
 # reports
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+reread_constraints
 set summary [open $reports/route.txt w]
 puts $summary [format "setup wns %.1f ps  tns %.1f ps  hold wns %.1f ps  tns %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]

@@ -180,3 +180,14 @@ proc open_scenes {stage} {
     set_mode func
     set_wire_values
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which moves once wires are estimated or
+# extracted. Read the constraints again after each, as sign-off reads them after extraction.
+proc reread_constraints {} {
+    foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+        set_mode $mode
+        read_sdc -mode $mode $sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
