@@ -137,9 +137,10 @@ $(FINAL)/$(TOP).gds: $(BUILD)/eco.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py $(FINAL)/$(TOP).def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt
 	mv $@.new $@
 
-# the whole sign-off run
-signoff: $(FINAL)/$(TOP).gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8
+# the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
+SIGNOFF_FLAGS ?=
+signoff:
+	scripts/signoff.sh $(SIGNOFF_FLAGS)
 
 # hold-buffer share of the final netlist
 hold-share: $(FINAL)/$(TOP).gds
@@ -156,10 +157,22 @@ $(BUILD)/reports/clock_%.tsv: $(BUILD)/eco.odb scripts/clock_report.tcl flow/set
 	mv $@.new $@
 
 SKEW_TABLE := doc/skew_table.rst
+# the table names its layout by the stamp of the flow's inputs, so that a rebuild of the same inputs gives the same table
+skew_table = python3 scripts/skew_table.py "ECO-stage database of build stamp $$(cut -c1-12 $(BUILD)/eco.sum)" \
+	$(BUILD)/reports/clock_ss_func.tsv $(BUILD)/reports/clock_ff_func.tsv $(BUILD)/reports/clock_ss_shift.tsv \
+	$(BUILD)/reports/clock_ff_shift.tsv $(1) signoff/pending
+
 clock-report: $(CLOCK_REPORTS) scripts/skew_table.py signoff/pending
-	python3 scripts/skew_table.py "final database of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints rtl || echo ' with uncommitted flow changes')" \
-		$(BUILD)/reports/clock_ss_func.tsv $(BUILD)/reports/clock_ff_func.tsv $(BUILD)/reports/clock_ss_shift.tsv $(SKEW_TABLE) \
-		signoff/pending
+	$(call skew_table,$(BUILD)/reports/skew_table.rst); \
+	status=$$?; \
+	if cmp -s $(BUILD)/reports/skew_table.rst $(SKEW_TABLE); then \
+		echo "pass skew_table: $(SKEW_TABLE) equals the table of this database"; \
+	else echo "FAIL skew_table: $(SKEW_TABLE) differs from $(BUILD)/reports/skew_table.rst"; status=1; fi; \
+	exit $$status
+
+# renew the committed table from this database
+skew-table: $(CLOCK_REPORTS) scripts/skew_table.py signoff/pending
+	$(call skew_table,$(SKEW_TABLE))
 
 # worst slack of each mode and corner, against the pending list
 check-slack: $(CLOCK_REPORTS) scripts/check_slack.py
@@ -178,6 +191,6 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff ci hold-share clock-report check-slack check-routed
+.PHONY: gds signoff ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk

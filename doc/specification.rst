@@ -23,7 +23,7 @@ Parameters
      - value
      - meaning
    * - ``LANES``
-     - 24 (accepted: 12, 14, 15, 16, 18, 21, 24, 29)
+     - 29 (accepted: 12, 14, 15, 16, 18, 21, 24, 29)
      - complex correlator lanes, in ``lmu_pkg``
    * - ``WINDOW``
      - 1,024
@@ -39,7 +39,11 @@ Parameters
      - autocorrelation gains g(0) to g(16)
 
 A site takes G = ceil(144 / LANES) lag groups. Only lane counts that lower G are
-accepted, because the others cost area without throughput.
+accepted, because the others cost area without throughput. A site's sweep takes
+591 G + 144 cycles whatever the lane count within G, so 29 to 32 lanes all need
+five groups and 3,099 cycles a site, against 3,690 at 24 lanes (six groups).
+LANES is 29, the largest accepted count within the range of 12 to 32, because
+30 to 32 lanes add cells without shortening the sweep.
 
 Data flow
 ---------
@@ -398,11 +402,11 @@ measured by the project's clock report (``make clock-report``), one corner and
 one mode a session. An arrival is a clock pin's, midway between the early and
 late derated arrivals.
 
-* Nominal insertion: the mean arrival of the core_clk registers, at most
+* Nominal insertion: the mean arrival of every core_clk register, at most
   300 ps.
 * Unscheduled skew: the spread of the core_clk register arrivals, at most
   60 ps.
-* Offsets: every SRAM, replica banks included, is clocked 85 to 95 ps ahead of
+* Offsets: every SRAM, replica banks included, is clocked 60 to 100 ps ahead of
   the register mean. No register has a late offset; a late offset, for a loop
   register that needs one, would be at most 380 ps less the nominal insertion
   less 30 ps. Every offset lies within 100 ps of the nominal insertion.
@@ -413,10 +417,48 @@ late derated arrivals.
   generated from the routed database into doc/skew_table.rst and is not edited
   by hand.
 
+The nominal insertion is taken over every register of the tree, because the
+offsets and the unscheduled skew count from it. Sign-off's clock check reports
+the mean arrival of the port registers alone (the registers that an input port
+reaches or that reach an output port). These stand at the edges of the block,
+far from the root at the band's centre, and arrive a few ps later than the
+mean. The clock report gives both means at SS and FF, and the integration notes
+give the port registers' figure, which a neighbour's tree must match.
+
 hclk is delayed at its root to the core_clk register mean, so that in shift
 mode, where both trees carry scan_clk, paths between the two domains hold
 without padding. That delay is no offset against core_clk: every crossing
 between the two clocks is bounded without clock latency.
+
+SRAM offset window
+~~~~~~~~~~~~~~~~~~
+
+The window was set at 85 to 95 ps before layout, from an assumed shrink of the
+offsets at FF. It is derived here from the routed skew table. An SRAM's offset
+at FF is 0.57 to 0.62 of its offset at SS, since its branch is built of
+buffers. Clocking an SRAM d ps later at SS therefore costs its input hold at FF
+about 0.6 d, and clocking it d ps earlier costs its input setup at SS d. The
+read paths gain from an early clock and keep at least 130 ps of hold at FF, so
+they set neither bound.
+
+* The least early offset is the one at which every SRAM's input hold at FF
+  keeps 20 ps of slack with no hold buffer added. Replica bank 1 binds: at an
+  offset of 85.1 ps it holds 37.2 ps at FF, which allows 57 ps. The bound is
+  60 ps.
+* The most early offset is the one at which every SRAM's input setup at SS
+  keeps 20 ps. The same bank binds (82.6 ps of input setup), which allows
+  148 ps, beyond the requirement's 100 ps from the nominal insertion. The bound
+  is 100 ps.
+
+The 20 ps margins cover the 4 to 6 ps by which hold inside a block reads worse
+in flat timing at the top, and the change of the offsets from one layout to the
+next. The clock report holds every offset to the window and recomputes both
+bounds from the table of each layout, failing when the window no longer lies
+within them. The offsets come out at 80 to 90 ps, near the middle of the window,
+because the tree builder is given an ideal offset of 97 ps, the largest that it
+builds without a further tree level, and the routed SRAM branches arrive 8 to
+17 ps later than the ideal. The figures are those of the final layout
+(runs/clock_tree.rst, offset window).
 
 RTL freeze
 ----------
@@ -426,3 +468,8 @@ synthesized netlist holds 66,080 cells with scan flops (10,394 um2 of standard
 cells), the routed block 74,568 cells (11,187 um2), the core is 299.86 x 147.96
 um and the die 304.18 x 152.28 um. A later change to the RTL needs a reason from
 a report, a review or a failing test, recorded in runs/.
+
+The plan estimated about 85,000 placed cells. At 29 lanes the block has about
+70,000 placed cells and 74,000 routed (runs/lanes.rst and the final sign-off
+run in runs/). The estimate was not reached by any accepted lane count, and
+nothing was added to reach it.

@@ -1,7 +1,7 @@
 # Checks of the routed database that the flow must pass before sign-off:
 # constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies, unrouted nets and
 # the SLVT share.
-# Environment: STAGE (database, default route); BREAK (one of sdc, endpoint, macro, supply, wire) spoils the loaded
+# Environment: STAGE (database, default route); BREAK (one of sdc, reference, endpoint, macro, supply, wire) spoils the loaded
 # design in memory first, so that each check can be seen to fail. Prints a pass or FAIL line for each check and
 # exits 1 on any FAIL.
 source flow/setup.tcl
@@ -61,7 +61,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     }]
 }
 set ::reading ""
-set ::clock_tree_built 1
+# with no tree the port budgets fall back to the ideal clock
+set ::clock_tree_built [expr {$break ne "reference"}]
 if {$break eq "sdc"} {
     set spoiled [file join $::build reports check_routed_spoiled.sdc]
     file copy -force $::env(FUNC_SDC) $spoiled
@@ -78,6 +79,31 @@ set ::reading ""
 set_propagated_clock [all_clocks]
 result constraints_match [expr {![llength $::unmatched]}] \
     "[llength $::unmatched] object queries of the functional constraints match nothing[expr {[llength $::unmatched] ? ": [lrange $::unmatched 0 4]" : ""}]"
+
+# port budgets: the helper procedures that the constraints call give each port delay the register nearest the
+# mean clock arrival as its reference; a delay without one counts from the ideal clock
+proc unreferenced_delays {file} {
+    write_sdc $file
+    set missing {}
+    set delays 0
+    set sdc [open $file]
+    while {[gets $sdc line] >= 0} {
+        if {[regexp {^set_(input|output)_delay } $line]} {
+            incr delays
+            if {![string match "*-reference_pin *" $line]} {
+                if {![regexp {get_ports \{([^\}]*)\}\]$} $line -> port] && ![regexp {get_ports (\S+)\]$} $line -> port]} {
+                    set port $line
+                }
+                lappend missing $port
+            }
+        }
+    }
+    close $sdc
+    list $delays $missing
+}
+lassign [unreferenced_delays $::build/reports/check_routed_func.sdc] delays missing
+result port_budgets_referenced [expr {$delays > 0 && ![llength $missing]}] \
+    "[llength $missing] of $delays port delays of the functional constraints have no reference register[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}]"
 
 # unconstrained endpoints: every register data pin, macro input and output port that is not held constant needs a
 # required time
@@ -192,6 +218,8 @@ result slvt_share [expr {$cells > 0 && $share <= $slvt_limit}] \
 
 # the shift-mode constraints, last, on their own: only their object queries are judged here
 set before [llength $::unmatched]
+# the functional constraints hold scan_clk at 0, which would leave the tester's reference register unclocked
+unset_case_analysis [get_ports scan_clk]
 set ::reading [file tail $::env(SHIFT_SDC)]
 if {[catch {read_sdc $::env(SHIFT_SDC)} message]} {
     result shift_constraints_match 0 "the shift-mode constraints could not be read: $message"
@@ -199,6 +227,10 @@ if {[catch {read_sdc $::env(SHIFT_SDC)} message]} {
     set found [lrange $::unmatched $before end]
     result shift_constraints_match [expr {![llength $found]}] \
         "[llength $found] object queries of the shift-mode constraints match nothing[expr {[llength $found] ? ": [lrange $found 0 4]" : ""}]"
+    set_propagated_clock [all_clocks]
+    lassign [unreferenced_delays $::build/reports/check_routed_shift.sdc] delays missing
+    result shift_port_budgets_referenced [expr {$delays > 0 && ![llength $missing]}] \
+        "[llength $missing] of $delays port delays of the shift-mode constraints have no reference register[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}]"
 }
 set ::reading ""
 

@@ -43,7 +43,7 @@ set_propagated_clock [all_clocks]
 
 set out [open $out_file w]
 puts $out "# stage $stage corner $corner mode $mode; times in ps"
-puts $out "# clock\tname\tregisters\tmean\tearliest\tlatest\tlatest_late"
+puts $out "# clock\tname\tregisters\tmean\tearliest\tlatest\tearliest_early\tlatest_late"
 
 proc midpoint {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
@@ -53,6 +53,7 @@ proc midpoint {pin} {
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set registers {}
+    set early {}
     set late {}
     foreach pin [all_registers -clock $name -clock_pins] {
         if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
@@ -63,14 +64,47 @@ foreach clock [all_clocks] {
             error "clock pin [get_full_name $pin] has no arrival"
         }
         lappend registers [midpoint $pin]
+        lappend early [get_property $pin arrival_min_rise]
         lappend late $arrival
     }
     if {![llength $registers]} {
         continue
     }
-    puts $out [format "clock\t%s\t%d\t%.2f\t%.2f\t%.2f\t%.2f" $name [llength $registers] \
+    puts $out [format "clock\t%s\t%d\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $name [llength $registers] \
         [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
-        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [tcl::mathfunc::max {*}$late]]
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# port registers: those that an input port reaches or that reach an output port, whose clocks a neighbour meets
+set port_pins {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    dict set port_pins [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set port_pins [get_full_name [$pin instance]] 1
+}
+puts $out "# ports\tclock\tregisters\tmean\tearliest_early\tlatest_late"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set registers {}
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set inst [$pin instance]
+        if {![dict exists $port_pins [get_full_name $inst]] || [string match fakeram* [get_property $inst ref_name]]} {
+            continue
+        }
+        lappend registers [midpoint $pin]
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    puts $out [format "ports\t%s\t%d\t%.2f\t%.2f\t%.2f" $name [llength $registers] \
+        [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
 # each sram: its clock arrival, the worst setup and hold slack at its input pins,

@@ -1,6 +1,6 @@
 """Join the clock reports of one layout, check the clock plan's limits and write the skew table.
 
-usage: skew_table.py RUN SS_FUNC FF_FUNC SS_SHIFT TABLE PENDING
+usage: skew_table.py RUN SS_FUNC FF_FUNC SS_SHIFT FF_SHIFT TABLE PENDING
 
 The reports are written by scripts/clock_report.tcl, one corner and one mode a session. RUN names the layout in the
 table's heading. A missed limit whose name has a row in PENDING is reported as pending. Exit 1 if a limit is missed
@@ -13,13 +13,16 @@ import sys
 NOMINAL_MAX = 300.0
 INSERTION_MAX = 380.0
 UNSCHEDULED_SKEW_MAX = 60.0
-SRAM_OFFSET = (-95.0, -85.0)
+SRAM_OFFSET = (-100.0, -60.0)
 OFFSET_SPAN = 100.0
 LATE_OFFSET_MARGIN = 30.0
+# margins behind the SRAM window: input hold at FF and input setup at SS
+SRAM_HOLD_MARGIN = 20.0
+SRAM_SETUP_MARGIN = 20.0
 
 
 def read_report(path):
-    clocks, srams, slack, heading = {}, [], None, None
+    clocks, ports, srams, slack, heading = {}, {}, [], None, None
     with open(path) as report:
         for number, line in enumerate(report, 1):
             line = line.rstrip("\n")
@@ -32,9 +35,12 @@ def read_report(path):
             kind = fields[0]
             try:
                 if kind == "clock":
-                    name, count, mean, earliest, latest, late = fields[1:]
+                    name, count, mean, earliest, latest, early, late = fields[1:]
                     clocks[name] = dict(count=int(count), mean=float(mean), earliest=float(earliest),
-                                        latest=float(latest), late=float(late))
+                                        latest=float(latest), early=float(early), late=float(late))
+                elif kind == "ports":
+                    name, count, mean, early, late = fields[1:]
+                    ports[name] = dict(count=int(count), mean=float(mean), early=float(early), late=float(late))
                 elif kind == "sram":
                     (name, master, arrival, pins, in_setup, in_setup_pin, in_hold, in_hold_pin,
                      out_setup, out_setup_end, out_hold, out_hold_end) = fields[1:]
@@ -51,23 +57,27 @@ def read_report(path):
                 sys.exit("%s:%d: unreadable line (%s): %s" % (path, number, error, line))
     if heading is None or slack is None:
         sys.exit("%s: no heading or no slack line; the report is cut short" % path)
-    return dict(clocks=clocks, srams=srams, slack=slack, heading=heading)
+    return dict(clocks=clocks, ports=ports, srams=srams, slack=slack, heading=heading)
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
-    run, ss_path, ff_path, shift_path, table_path, pending_path = sys.argv[1:]
+    run, ss_path, ff_path, shift_path, fast_shift_path, table_path, pending_path = sys.argv[1:]
     with open(pending_path) as pending:
         listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
-    ss, ff, shift = read_report(ss_path), read_report(ff_path), read_report(shift_path)
+    ss, ff = read_report(ss_path), read_report(ff_path)
+    shift, fast_shift = read_report(shift_path), read_report(fast_shift_path)
     for report, path in ((ss, ss_path), (ff, ff_path)):
         if "core_clk" not in report["clocks"] or "hclk" not in report["clocks"]:
             sys.exit("%s: core_clk or hclk is missing" % path)
+        if "core_clk" not in report["ports"] or "hclk" not in report["ports"]:
+            sys.exit("%s: the port registers of core_clk or hclk are missing" % path)
         if not report["srams"]:
             sys.exit("%s: no SRAM lines" % path)
-    if "scan_clk" not in shift["clocks"]:
-        sys.exit("%s: scan_clk is missing" % shift_path)
+    for report, path in ((shift, shift_path), (fast_shift, fast_shift_path)):
+        if "scan_clk" not in report["clocks"]:
+            sys.exit("%s: scan_clk is missing" % path)
     fast = {sram["name"]: sram for sram in ff["srams"]}
     if sorted(fast) != sorted(sram["name"] for sram in ss["srams"]):
         sys.exit("the SRAMs of the SS and FF reports differ")
@@ -99,6 +109,20 @@ def main():
           % (len(offsets), min(offsets), max(offsets), SRAM_OFFSET[0], SRAM_OFFSET[1], len(outside),
              ": " + ", ".join("%s %.1f" % item for item in outside[:4]) + (" and more" if len(outside) > 4 else "")
              if outside else ""))
+    # the window's bounds as this layout gives them: the least early offset that keeps input hold at FF within
+    # its margin, each SRAM's FF offset scaling with its SS offset, and the most early one that keeps input setup
+    # at SS within its margin, at most the offset span
+    fast_core_mean = ff["clocks"]["core_clk"]["mean"]
+    least, most = 0.0, OFFSET_SPAN
+    for sram, offset in zip(ss["srams"], offsets):
+        other = fast[sram["name"]]
+        ratio = (other["arrival"] - fast_core_mean) / offset
+        least = max(least, -offset - (other["in_hold"] - SRAM_HOLD_MARGIN) / ratio)
+        most = min(most, -offset + sram["in_setup"] - SRAM_SETUP_MARGIN)
+    check("sram_window_basis", least <= -SRAM_OFFSET[1] and most >= -SRAM_OFFSET[0],
+          "this layout allows offsets from %.1f to %.1f ps at SS (input hold at FF and input setup at SS each keep "
+          "%.0f ps of slack); the window is %.0f to %.0f" % (-most, -least, SRAM_HOLD_MARGIN,
+                                                           SRAM_OFFSET[0], SRAM_OFFSET[1]))
     check("offset_span", all(abs(offset) <= OFFSET_SPAN for offset in offsets),
           "every offset within %.0f ps of the nominal latency" % OFFSET_SPAN)
     late_limit = INSERTION_MAX - nominal - LATE_OFFSET_MARGIN
@@ -115,16 +139,14 @@ def main():
           "output hold %.1f ps at FF" % (worst["in_setup_ss"], worst["in_hold_ff"], worst["out_setup_ss"],
                                          worst["out_hold_ff"]))
 
-    host = ss["clocks"]["hclk"]
-    scan = shift["clocks"]["scan_clk"]
     lines = [
         ".. Generated by scripts/skew_table.py from scripts/clock_report.tcl on the routed database; do not edit.",
         "",
         "Skew table",
         "==========",
         "",
-        "Layout: %s, read in three sessions (%s; %s; %s)."
-        % (run, ss["heading"].split(";")[0], ff["heading"].split(";")[0], shift["heading"].split(";")[0]),
+        "Layout: %s, read in four sessions (%s)."
+        % (run, "; ".join(report["heading"].split(";")[0] for report in (ss, ff, shift, fast_shift))),
         "",
         "Times are in ps. An arrival is the clock pin's, midway between the early and late derated",
         "arrivals; an offset is an SRAM's arrival less the mean of the core_clk registers at the same corner.",
@@ -133,23 +155,32 @@ def main():
         "Clock trees",
         "-----------",
         "",
+        "Early is the earliest register's early arrival, late the latest register's late arrival, and mean",
+        "the registers' mean arrival; the port registers are those that an input port reaches or that reach",
+        "an output port.",
+        "",
         ".. list-table::",
         "   :header-rows: 1",
         "",
         "   * - clock (mode)",
         "     - registers",
-        "     - mean at SS",
-        "     - spread at SS",
-        "     - mean at FF",
-        "     - spread at FF",
+        "     - SS early / mean / late",
+        "     - SS spread",
+        "     - FF early / mean / late",
+        "     - FF spread",
+        "     - port registers: mean SS / FF",
     ]
-    for name, fast_clock in (("core_clk", ff["clocks"]["core_clk"]), ("hclk", ff["clocks"]["hclk"])):
-        slow = ss["clocks"][name]
-        lines += ["   * - %s (func)" % name, "     - %d" % slow["count"], "     - %.1f" % slow["mean"],
-                  "     - %.1f" % (slow["latest"] - slow["earliest"]), "     - %.1f" % fast_clock["mean"],
-                  "     - %.1f" % (fast_clock["latest"] - fast_clock["earliest"])]
-    lines += ["   * - scan_clk (shift)", "     - %d" % scan["count"], "     - %.1f" % scan["mean"],
-              "     - %.1f" % (scan["latest"] - scan["earliest"]), "     - not measured", "     - not measured"]
+    trees = (("core_clk", "func", ss, ff), ("hclk", "func", ss, ff), ("scan_clk", "shift", shift, fast_shift))
+    for name, mode, slow_report, fast_report in trees:
+        slow, fast_clock = slow_report["clocks"][name], fast_report["clocks"][name]
+        port_means = "%.1f / %.1f" % (slow_report["ports"][name]["mean"], fast_report["ports"][name]["mean"]) \
+            if name in slow_report["ports"] and name in fast_report["ports"] else "none"
+        lines += ["   * - %s (%s)" % (name, mode), "     - %d" % slow["count"],
+                  "     - %.1f / %.1f / %.1f" % (slow["early"], slow["mean"], slow["late"]),
+                  "     - %.1f" % (slow["latest"] - slow["earliest"]),
+                  "     - %.1f / %.1f / %.1f" % (fast_clock["early"], fast_clock["mean"], fast_clock["late"]),
+                  "     - %.1f" % (fast_clock["latest"] - fast_clock["earliest"]),
+                  "     - %s" % port_means]
     lines += [
         "",
         "hclk is delayed at its root to the core_clk mean, so that both trees carry scan_clk alike in shift mode;",

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# The whole sign-off of the final layout, then the project's own scripts on the same database.
+# Arguments are passed to the sign-off command (--record, --release). Prints one line per step; exit 1 if any fails.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/lmu/logs/signoff
+mkdir -p "$logs"
+failed=""
+
+step() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    status=pass
+  else
+    status=FAIL
+    failed="$failed $name"
+  fi
+  printf '%-4s %-12s %5d s  %s\n' "$status" "$name" $((SECONDS - start)) "$(summary "$name" "$log")"
+}
+
+# the line of each log that carries the result
+summary() {
+  case $1 in
+    signoff) grep -E '^SIGNOFF ' "$2" | tail -1 ;;
+    scan-shift) grep -E 'cycles shifted|^SCAN SHIFT' "$2" | tr '\n' ' ' ;;
+    xprop) grep -E '^xprop ' "$2" | tr '\n' ' ' ;;
+    equivalence) grep -E 'Verdict' "$2" | tail -1 ;;
+    hold-share) grep -E '^hold buffers' "$2" | tail -1 ;;
+    clock-report) grep -E '^(clock plan|pass skew_table|FAIL)' "$2" | tr '\n' ' ' ;;
+    floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
+    slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
+    routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
+    *) tail -1 "$2" ;;
+  esac
+}
+
+# layout to GDS, the ECO stage included
+step layout make gds
+if [ -n "$failed" ]; then
+  echo "signoff: the layout did not build ($logs/layout.log)"
+  exit 1
+fi
+
+# only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
+step signoff bash -c 'signoff run signoff/lmu.toml -j 8 "$@" && grep -q "^SIGNOFF PASS" '"$logs"'/signoff.log' _ "$@"
+step routed make check-routed
+step slack make check-slack
+step clock-report make clock-report
+step hold-share make hold-share
+step floorplan make check-floorplan
+step scan-shift make scan-shift
+step xprop make xprop
+step equivalence make equivalence
+
+if [ -n "$failed" ]; then
+  echo "signoff: FAIL ($failed )"
+  exit 1
+fi
+echo "signoff: pass"
