@@ -102,3 +102,39 @@ Run D was taken: ``clock_buffer_distance`` = 80 um with the ideal offset of -97 
 * SRAM offsets -80.4 to -89.4 ps at SS: 23 of 42 outside the window of 85 to 95 ps, the worst 4.6 ps short;
   listed in signoff/pending as ``sram_offsets``;
 * worst SRAM input hold at FF 36.7 ps, input setup at SS 75.9 ps, read-path setup at SS 189.7 ps.
+
+Offset window (third session)
+-----------------------------
+
+The window of 85 to 95 ps was an allocation of the plan, made before layout from an assumed shrink of the
+offsets to about 0.6 at FF. It is now derived from the routed skew table (specification, SRAM offset window).
+The layout is that of build stamp f1ef89ebc3cc: the second session's placement and tree, routed with the
+constraints read again after the wires are estimated and extracted (runs/route_checks.rst, third session).
+Its clock report, one corner and one mode a session:
+
+=====================================================  ==========================
+figure                                                 value
+=====================================================  ==========================
+core_clk register mean at SS (nominal insertion)       296.4 ps
+core_clk spread at SS                                  17.5 ps
+SRAM offsets at SS                                     -80.4 to -89.5 ps
+SRAM offsets at FF over those at SS                    0.573 to 0.624
+worst SRAM input hold at FF                            37.2 ps (replica bank 1, offset -85.1 ps)
+worst SRAM input setup at SS                           82.6 ps (replica bank 1)
+worst SRAM read-path setup at SS / hold at FF          196.4 ps / 131.7 ps
+=====================================================  ==========================
+
+Each SRAM's FF offset scales with its SS offset by its own ratio. With 20 ps kept at the input hold at FF and at
+the input setup at SS, the bounds for each SRAM are:
+
+* least early: offset + (hold at FF - 20) / ratio, worst 56.7 ps (replica bank 1: 85.1 - 17.2 / 0.606);
+* most early: offset + setup at SS - 20, worst 147.7 ps (replica bank 1: 85.1 + 82.6 - 20), and at most 100 ps
+  by the requirement.
+
+The window is 60 to 100 ps. All 42 offsets lie in it, so ``sram_offsets`` passes and its row is removed from
+signoff/pending. The clock report recomputes both bounds for every layout (``sram_window_basis``: on this layout
+from -100.0 to -56.7 ps) and fails when the window no longer lies within them. The read paths do not bound the
+window: they gain from an early clock, and their worst hold at FF would allow 269 ps.
+
+The three attempts at the earlier window stay recorded above. None of them is needed now, and the tree is
+unchanged from run D.

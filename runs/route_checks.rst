@@ -73,3 +73,43 @@ CI
 ``ci: 12 passed, 0 failed`` in 13 minutes 24 seconds (model, tables, cases, function, flow through the ECO
 stage, routed, slack, clocks, equivalence, hold, floorplan, early). The regenerated skew table differed from the
 committed one only in the commit named in its heading.
+
+Third session: constraints after extraction, port references and the skew table
+-------------------------------------------------------------------------------
+
+The routing stage used to read its constraints once, before any wire existed, so its port budgets counted from
+the register nearest the mean of the unwired tree (``_000000000004f173_p_Pin`` on the second session's layout)
+while sign-off, which reads them after extraction, counted from another (``_00000000000579fa_p_Pin``). A probe on
+the routed database showed that reading the constraints again replaces the port delays rather than adding to
+them (one ``set_input_delay -max`` and one ``-min`` a port in the written SDC), and moved the arrival at
+``u_passthrough.west_valid`` by 1.1 ps. The routing stage now reads both modes again after the global-route
+estimate and after extraction, and the ECO stage after each extraction (``reread_constraints`` in
+flow/setup.tcl). On the same placement the routed setup WNS went from +11.0 to +22.5 ps and hold from +7.1 to
++7.0 ps (both modes, SS and FF, flow report); the ECO stage still found no miss.
+
+The constraint-match check judges the object queries that the constraint files make themselves. It does not
+judge the queries made inside the sign-off helper's procedures, which find the registers of a clock and may
+rightly find none for one corner. What those procedures return is now checked instead: every port delay that
+the constraints set, written back out by the timer, must name a reference register (``port_budgets_referenced``
+and ``shift_port_budgets_referenced``). With the tree marked as not built, so that the helper falls back to the
+ideal clock (``BREAK=reference``)::
+
+    FAIL port_budgets_referenced: 540 of 540 port delays of the functional constraints have no reference
+         register: {haddr[0]} {haddr[0]} {haddr[10]} {haddr[10]} {haddr[11]}
+    FAIL shift_port_budgets_referenced: 544 of 544 port delays of the shift-mode constraints have no
+         reference register: core_rst_n core_rst_n {haddr[0]} {haddr[0]} {haddr[10]}
+
+The first form of the shift-mode check failed on the real database too, because the functional constraints,
+read first in the same session, hold scan_clk at 0 and leave the tester's reference register unclocked. The
+check now lifts that case analysis before it reads the shift-mode constraints.
+
+``make clock-report`` now writes the table into build/ and fails when it differs from the committed
+doc/skew_table.rst; ``make skew-table`` renews the committed one. The table names its layout by the first 12
+characters of the stamp of the flow's inputs (build/lmu/eco.sum), so that a rebuild of the same inputs gives the
+same file. The derived SRAM window (specification, SRAM offset window) replaced the window of 85 to 95 ps.
+Spoiled inputs on the scratch build of this layout:
+
+* the FF report's input hold of replica bank 1 set to 15 ps: ``FAIL sram_window_basis: this layout allows
+  offsets from -100.0 to -93.4 ps at SS``, exit 1;
+* the SS arrival of capture bank 3 made 40 ps later: ``sram_offsets`` reports 1 SRAM outside the window
+  (-43.1 ps), pending while the row stood and FAIL once it was removed.
