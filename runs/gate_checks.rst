@@ -176,3 +176,91 @@ Make target               Result      Wall time  Run on
 ``hold-share``            pass        2 s        hold buffers 3,875, 316.9 of 11,146.1 um2, 2.84% (limit 6%)
 ``check-floorplan``       pass        5 s        floorplan and placed DEF, 16 chains of 777 to 1,002 flops
 ========================  ==========  =========  =============================================================
+
+Four-state run with two jobs and a scan capture
+-----------------------------------------------
+
+The four-state run now submits two jobs on one channel. The second descriptor is written as soon as the first
+has been taken, so both job slots are busy at once (STATUS SLOT_BUSY reads 3) and the report stream carries two
+reports, which must arrive in submission order (job ids 0x5A and 0xA6). After both reports the resets are applied
+again as before. Then core_clk and hclk stop low, test_mode rises and the chains are exercised at 10 ns:
+
+#. a random pattern is shifted in for 1,024 scan_clk cycles, more than the longest chain (1,002 flops),
+#. one capture edge is given with scan_en at 0,
+#. the complement of the pattern is shifted in while the first capture is unloaded,
+#. a second capture edge is given, and its result is unloaded.
+
+With the complement every scan flop captures once from each value, so the core reset synchroniser is released
+in one of the two captures wherever placement put it in the chains. On the final netlist the core reset was
+inactive in the first capture and asserted in the second. The RTL and the synthesized netlist have no chains,
+so there the same sequence runs the logic on scan_clk with every clock gate open and scan_out at 0.
+
+Each output is classed by what the interface specification (Ports, Report stream, Registers) defines for it.
+Data outputs are checked only in functional mode, because in test mode they carry chain contents, which the
+unloads already show.
+
+===================================  =======  ==================================================================
+Output                               Class    Checked
+===================================  =======  ==================================================================
+sout_valid, rpt_valid, rpt_last      control  known at every core_clk edge after the core reset is released, and
+                                              at every scan_clk edge from the first capture on
+hreadyout, hresp                     control  known at every hclk edge after hresetn rises, and at every scan_clk
+                                              edge from the first capture on
+scan_out                             control  0 at every functional edge, known right after each capture and at
+                                              every scan_clk edge of the unloads
+sout_data, sout_site, sout_chan      data     known at every core_clk edge, because they follow the west bus,
+                                              which the testbench drives
+rpt_data                             data     known while rpt_valid is 1
+hrdata                               data     known at the end of every read that completes with OKAY
+===================================  =======  ==================================================================
+
+The first load is not checked, because it shifts the functional state, including registers without a reset,
+through the output flops.
+
+The macros are held off in test mode, and the interface specification does not say what they return then. The
+testbench forces the output of every macro model to 0 once test_mode is 1 (a bind on both models), so that an
+unknown value after a capture comes from the logic alone. Without the force the final netlist failed with 168
+unknown scan_out samples, because in each capture 128 bits of ``u_capture.group_data``, the registers that take
+the capture banks' read data, loaded the unknown output that the bank models held.
+
+Results on the final layout of commit 747c64c, four threads. The routed netlist is the one written from the ECO
+stage's database, and a fresh write from that database is the same byte for byte.
+
+::
+
+    xprop rtl: pass
+    31600 core_clk cycles, 3074 scan_clk cycles, 2 captures, 10 report words, 2 reports, 0 unknown control outputs, 0 unknown data outputs
+    xprop synth: pass
+    31600 core_clk cycles, 3074 scan_clk cycles, 2 captures, 10 report words, 2 reports, 0 unknown control outputs, 0 unknown data outputs
+    xprop route: pass
+    31600 core_clk cycles, 3074 scan_clk cycles, 2 captures, 10 report words, 2 reports, 0 unknown control outputs, 0 unknown data outputs
+
+======================  ===========================  ============================  ==========
+Design                  Before (one job, no scan)    Now                           Wall time
+======================  ===========================  ============================  ==========
+RTL                     pass, 19,225 cycles          pass, 31,600 + 3,074 cycles   2.4 s
+synthesized netlist     pass, 19,225 cycles          pass, 31,600 + 3,074 cycles   8.2 s
+routed netlist          pass, 19,225 cycles          pass, 31,600 + 3,074 cycles   9.6 s
+======================  ===========================  ============================  ==========
+
+The whole target took 22 s. Cycles are core_clk cycles, plus scan_clk cycles in test mode.
+
+Bad inputs. In a copy of the final netlist, input A of the NOR2 ``_119450_``, which clears
+``u_formatter.fill[0]`` from the core reset synchroniser, was tied to 0, and the copy was given to the target
+as the routed netlist (``XPROP_DESIGNS=route xprop_sources_route=...``). The target failed with exit code 2::
+
+    ERROR: tests/xprop_tb.sv:146: rpt_valid is X at 21090, core_clk edge
+    525 core_clk cycles, 0 scan_clk cycles, 0 captures, 0 report words, 0 reports, 991 unknown control outputs, 9 unknown data outputs
+    FATAL: tests/xprop_tb.sv:149: stopped at 1000 unknown outputs
+
+The run stops at 1,000 unknown outputs, because the same copy took 7 minutes to reach the end of the run without
+that limit. For the capture a copy of the testbench forced the D pin of ``u_formatter.rpt_valid`` in the final
+netlist to x for the first capture edge only. The run failed with exit code 1 and 4 unknown control outputs.
+rpt_valid was unknown right after the capture (33,654 ns), rpt_last when the value passed it on its chain, and
+scan_out when it reached the end of the chain.
+
+Not checked. The forced 0 on the held-off macros means that a macro output reaching a control register in test
+mode is not judged. One pattern and its complement are applied, which does not aim at coverage, and the
+simulations have zero delay, so hold in shift and capture is left to timing analysis. The load length of 1,024
+cycles must stay above the longest chain, which ``make scan-shift`` reports, or the flops nearest scan_out keep
+their functional state through the capture.
