@@ -415,10 +415,24 @@ STATUS:
 Bits 0 to 2 are the host side's own state, and a read whose address phase is
 in the data phase of a submit or LOAD_ARM write still sees them as they were
 before it. Bits 3 to 15 and PPS_LO and PPS_HI are a copy of the core's status,
-refreshed by the status handshake, which takes up to about 8 hclk cycles a
-round. A change in the core therefore reaches STATUS within 16 hclk cycles. The copy
-is taken as a whole, so PPS_LO and PPS_HI read in any order within one
-refresh belong together. At hresetn and at a core reset the copy returns to 0.
+refreshed by the status handshake. The core loads a holding register as it
+raises the status request, and the host copies that register in the cycle
+after its synchroniser shows the request. The copy is taken as a whole, so
+PPS_LO and PPS_HI read in any order within one refresh belong together. At
+hresetn and at a core reset the copy returns to 0.
+
+A change in the core is seen by every read whose address phase begins 16 or
+more hclk cycles after the core_clk edge of the event that made it. For REPORTS
+the event is the transfer of a report's last word, and for PPS_SEEN, PPS_LO and
+PPS_HI it is the pps edge, counted from the third rising edge after pps rises.
+The bound is set by test mode, where both domains run on scan_clk and a core
+cycle is as long as an hclk cycle, the slowest ratio allowed. The status
+register changes one cycle after the event, a change that the holding register
+has just missed waits one whole round of the handshake (12 cycles, four two-flop
+synchronisers each followed by one register), and the copy is taken 3 cycles
+after the next request rises, so 1 + 12 + 3 = 16. In functional mode the same
+path takes at most 12 hclk and 9 core_clk cycles (14.7 hclk cycles), even when
+every synchroniser takes one cycle more.
 
 ERROR:
 
@@ -521,3 +535,20 @@ Outcome of a reset in each phase of a handshake:
 The status handshake carries no data that can be lost: after either reset the
 copy is 0 until the next refresh. A host reset clears the error bits, so when
 both resets fall together no error bit is left set.
+
+Test mode
+---------
+
+While test_mode is 1 both clock trees take scan_clk and every SRAM is
+deselected, whatever the logic asks of it. No write changes a bank, and the
+data that a bank returns is not defined. Every bank therefore keeps its contents
+through scan shift and through any work that the logic does in test mode. A job
+that captures or builds its replica while test_mode is 1 leaves the earlier
+contents of its banks in place, and the correlator reads those once test_mode is
+0 again. A report whose correlation or leading-edge passes run while test_mode
+is 1 depends on data that is not defined. Only its job id, its load, late and
+missing flags and the fields that these flags set to 0 are defined then.
+
+test_mode may change only between bus transfers and while core_clk, hclk and
+scan_clk are all low, so that neither clock mux passes a short pulse. The logic
+keeps its state across the change and needs no reset.

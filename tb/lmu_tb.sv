@@ -35,6 +35,8 @@ module lmu_tb;
   localparam int OP_WRITE_THEN_READ = 'h16;
   localparam int OP_WRITE_TWICE = 'h17;
   localparam int OP_WRITE_PAIR = 'h18;
+  localparam int OP_TEST_MODE = 'h19;
+  localparam int OP_WATCH = 'h1A;
 
   // expectation modes
   localparam int MUST = 1;
@@ -49,6 +51,10 @@ module lmu_tb;
   localparam logic [11:0] A_LOAD_LO = 12'h050;
   localparam logic [11:0] A_LOAD_HI = 12'h054;
   localparam logic [11:0] A_LOAD_ARM = 12'h058;
+  localparam logic [11:0] A_PPS_LO = 12'h060;
+
+  // STATUS refresh bound, in hclk cycles from the event to the read's address phase
+  localparam int STATUS_BOUND = 16;
 
   // clocks
   real core_period = 0.7407;
@@ -59,6 +65,11 @@ module lmu_tb;
   logic hclk = 0;
   logic scan_clk = 0;
 
+  // each clock stops low after its falling edge while clocks_held is set
+  bit clocks_held = 0;
+  bit [2:0] parked = '0;
+  bit scan_started = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.7407;
@@ -66,6 +77,11 @@ module lmu_tb;
       while (running) begin
         #(core_period / 2.0) core_clk = 1;
         #(core_period / 2.0) core_clk = 0;
+        if (clocks_held) begin
+          parked[0] = 1;
+          wait (!clocks_held);
+          parked[0] = 0;
+        end
       end
       begin
         // hclk starts at an odd phase so that the two clocks drift through every alignment
@@ -73,6 +89,11 @@ module lmu_tb;
         while (running) begin
           #(hclk_period / 2.0) hclk = 1;
           #(hclk_period / 2.0) hclk = 0;
+          if (clocks_held) begin
+            parked[1] = 1;
+            wait (!clocks_held);
+            parked[1] = 0;
+          end
         end
       end
     join_none
@@ -118,9 +139,15 @@ module lmu_tb;
 
   initial begin
     wait (test_mode === 1'b1);
+    scan_started = 1;
     while (running) begin
       #(scan_period / 2.0) scan_clk = 1;
       #(scan_period / 2.0) scan_clk = 0;
+      if (clocks_held) begin
+        parked[2] = 1;
+        wait (!clocks_held);
+        parked[2] = 0;
+      end
     end
   end
 
@@ -220,6 +247,42 @@ module lmu_tb;
   longint unsigned appear [0:1023];
   bit appear_seen = 0;
 
+  // core state that STATUS and PPS_LO copy, as the ports show it
+  typedef struct {
+    realtime     at;
+    int          edges;
+    logic [7:0]  reports;
+    bit          pps_seen;
+    logic [31:0] stamp;
+  } status_state_t;
+
+  status_state_t status_history [$];
+  longint unsigned status_first = 0;
+  logic [7:0] core_reports = 0;
+  bit core_pps_seen = 0;
+  logic [31:0] core_stamp = 0;
+  bit report_event = 0;
+  int pps_countdown = 0;
+  logic [31:0] pps_stamp_next;
+  int status_stale_longest = -1;
+
+  function automatic void status_event(bit zero = 0);
+    status_state_t state;
+    state.at = $realtime;
+    state.edges = 0;
+    state.reports = zero ? 8'd0 : core_reports;
+    state.pps_seen = zero ? 1'b0 : core_pps_seen;
+    state.stamp = zero ? 32'd0 : core_stamp;
+    status_history.push_back(state);
+  endfunction
+
+  function automatic void status_core_reset();
+    core_reports = 0;
+    core_pps_seen = 0;
+    core_stamp = 0;
+    status_event();
+  endfunction
+
   function automatic logic [7:0] job_id(int job);
     return jobs[job][15:8];
   endfunction
@@ -274,6 +337,8 @@ module lmu_tb;
     if (last !== (word_index == 4))
       fail($sformatf("rpt_last %0b on report word %0d", last, word_index));
     word_index++;
+    if (last === 1'b1)
+      report_event = 1;
     if (word_index == 5) begin
       word_index = 0;
       current_job = -1;
@@ -308,6 +373,11 @@ module lmu_tb;
     end
     if (in_reset(1) && !in_reset(2))
       drop_expectations();
+    if (in_reset(0) && !in_reset(1)) begin
+      report_event = 0;
+      pps_countdown = 0;
+      status_core_reset();
+    end
     if (core_cycle == wake_cycle)
       ->core_wake;
     if (wake_epoch > -2 && !in_reset(0) && (epoch > wake_epoch || (epoch == wake_epoch && epoch_cycle >= wake_epoch_cycle))) begin
@@ -395,6 +465,10 @@ module lmu_tb;
         if (entry[95:88] == epoch[7:0] && entry[87:48] == epoch_cycle[39:0]) begin
           if (entry[47:40] == 8'h10 || entry[47:40] == 8'h11) begin
             pps = (entry[47:40] == 8'h10);
+            if (pps && entry[32]) begin
+              pps_countdown = 3;
+              pps_stamp_next = entry[31:0];
+            end
             sample_index++;
             continue;
           end
@@ -426,6 +500,23 @@ module lmu_tb;
     chan_history[0] = sin_chan;
   end
 
+  // events that change the copied state
+  always @(posedge core_tree) begin
+    if (report_event) begin
+      report_event = 0;
+      core_reports++;
+      status_event();
+    end
+    if (pps_countdown > 0) begin
+      pps_countdown--;
+      if (pps_countdown == 0) begin
+        core_pps_seen = 1;
+        core_stamp = pps_stamp_next;
+        status_event();
+      end
+    end
+  end
+
   // ahb-lite master
   typedef struct {
     logic [11:0] addr;
@@ -436,6 +527,9 @@ module lmu_tb;
     logic [31:0] expect_data;
     logic [31:0] mask;
     bit          shadowed;
+    longint      address_edge;
+    longint unsigned oldest;
+    bit          settled;
   } transfer_t;
 
   transfer_t queue [$];
@@ -448,7 +542,9 @@ module lmu_tb;
   int finished = 0;
   logic [31:0] last_rdata;
   bit last_error;
-  longint unsigned hclk_cycle = 0;
+  bit last_settled;
+  longint last_address_edge;
+  longint host_edges = 0;
   int host_out_of_reset = 0;
 
   // shadow of the readable and writable registers
@@ -476,9 +572,46 @@ module lmu_tb;
       shadow[i] = 0;
   endfunction
 
+  function automatic bit is_watched(transfer_t item);
+    return !item.write && item.size == 3'd2 && (item.addr == A_STATUS || item.addr == A_PPS_LO);
+  endfunction
+
+  // A read may show any state from the newest one reached STATUS_BOUND or more hclk cycles before
+  // its address phase on. The copy is taken whole, so REPORTS and PPS_SEEN must come from one state.
+  function automatic void status_check(transfer_t item, logic [31:0] data);
+    int newest = status_history.size() - 1;
+    int chosen = -1;
+    for (int i = newest; i >= 0; i--) begin
+      if (status_first + longint'(i) < item.oldest)
+        break;
+      if (item.addr == A_STATUS ? data[15:7] == {status_history[i].reports, status_history[i].pps_seen}
+                                : data == status_history[i].stamp) begin
+        chosen = i;
+        break;
+      end
+    end
+    if (chosen < 0) begin
+      int floor = int'(item.oldest - status_first);
+      if (item.addr == A_STATUS)
+        fail($sformatf("STATUS %04h: REPORTS %0d and PPS_SEEN %0d are no state of the last %0d hclk cycles (REPORTS %0d, PPS_SEEN %0d from %0d hclk cycles before the address phase)",
+                       data[15:0], data[15:8], data[7], STATUS_BOUND, status_history[floor].reports,
+                       status_history[floor].pps_seen, status_history[floor].edges - 2));
+      else
+        fail($sformatf("PPS_LO %08h is no stamp of the last %0d hclk cycles (%08h from %0d hclk cycles before the address phase)",
+                       data, STATUS_BOUND, status_history[floor].stamp, status_history[floor].edges - 2));
+    end else if (chosen < newest) begin
+      if (status_history[chosen + 1].edges - 2 > status_stale_longest)
+        status_stale_longest = status_history[chosen + 1].edges - 2;
+    end
+  endfunction
+
   function automatic void complete(transfer_t item, bit error, logic [31:0] data);
     last_error = error;
     last_rdata = data;
+    last_settled = item.settled;
+    last_address_edge = item.address_edge;
+    if (is_watched(item) && !error && !item.expect_error)
+      status_check(item, data);
     if (error != item.expect_error)
       fail($sformatf("%s %03h size %0d: %s response, expected %s", item.write ? "write" : "read", item.addr,
                      item.size, error ? "ERROR" : "OKAY", item.expect_error ? "ERROR" : "OKAY"));
@@ -491,7 +624,6 @@ module lmu_tb;
 
   // address and write data change at the falling edge
   always @(negedge host_tree) begin
-    hclk_cycle++;
     if (!address_valid && queue.size() > 0) begin
       address_item = queue.pop_front();
       address_valid = 1;
@@ -509,6 +641,14 @@ module lmu_tb;
     bit ready;
     bit response;
     logic [31:0] data;
+    host_edges++;
+    foreach (status_history[i])
+      if (status_history[i].at < $realtime)
+        status_history[i].edges++;
+    while (status_history.size() > 1 && status_history[1].edges >= STATUS_BOUND + 3) begin
+      void'(status_history.pop_front());
+      status_first++;
+    end
     ready = hreadyout;
     response = hresp;
     data = hrdata;
@@ -539,6 +679,15 @@ module lmu_tb;
     end
     if (ready === 1'b1 && address_valid) begin
       data_item = address_item;
+      data_item.address_edge = host_edges - 1;
+      data_item.oldest = status_first;
+      data_item.settled = 0;
+      for (int i = status_history.size() - 1; i >= 0; i--)
+        if (status_history[i].edges >= STATUS_BOUND + 1) begin
+          data_item.oldest = status_first + longint'(i);
+          data_item.settled = (i == status_history.size() - 1);
+          break;
+        end
       data_valid = 1;
       address_valid = 0;
     end
@@ -584,19 +733,36 @@ module lmu_tb;
     value = last_rdata;
   endtask
 
+  // A timeout of 0 polls STATUS or PPS_LO until the read is held to the newest state, the rest count
+  // hclk cycles from the start of the poll to the read's address phase.
   task automatic poll(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, int timeout);
     logic [31:0] value;
-    longint unsigned begun = hclk_cycle;
+    longint begun = host_edges;
     forever begin
       read(addr, value);
       if (((value ^ want) & mask) == 0)
         break;
-      if (hclk_cycle - begun > longint'(timeout)) begin
-        fail($sformatf("register %03h reads %08h, expected %08h under mask %08h within %0d hclk cycles",
-                       addr, value, want, mask, timeout));
+      if (timeout == 0 ? last_settled : last_address_edge - begun >= longint'(timeout)) begin
+        if (timeout == 0)
+          fail($sformatf("register %03h reads %08h %0d hclk cycles after the last change it copies, expected %08h under mask %08h",
+                         addr, value, STATUS_BOUND, want, mask));
+        else
+          fail($sformatf("register %03h reads %08h, expected %08h under mask %08h within %0d hclk cycles",
+                         addr, value, want, mask, timeout));
         break;
       end
     end
+  endtask
+
+  // The clocks stop low before test_mode changes, so that neither clock mux can glitch.
+  task automatic set_test_mode(bit value);
+    drain();
+    clocks_held = 1;
+    wait (parked[0] && parked[1] && (parked[2] || !scan_started));
+    #1;
+    test_mode = value;
+    #1;
+    clocks_held = 0;
   endtask
 
   function automatic logic [31:0] staging(int job, int index);
@@ -640,8 +806,10 @@ module lmu_tb;
     @(negedge host_tree);
     hresetn = 0;
     reset_shadow();
+    status_event(1);
     repeat (length) @(negedge host_tree);
     hresetn = 1;
+    status_event();
   endtask
 
   // a random state of registers, errors and loads
@@ -840,7 +1008,7 @@ module lmu_tb;
 
         OP_FIGURE: figure(int'(a), int'(b), int'(c));
 
-        OP_CHECK_REPORTS: poll(A_STATUS, 32'(completed % 256) << 8, 32'h0000FF00, int'(a));
+        OP_CHECK_REPORTS: poll(A_STATUS, 32'(completed % 256) << 8, 32'h0000FF00, 0);
 
         OP_RANDOM_TRAFFIC: begin
           void'($urandom(int'(b)));
@@ -895,6 +1063,14 @@ module lmu_tb;
           drain();
         end
 
+        OP_TEST_MODE: set_test_mode(a[0]);
+
+        OP_WATCH: begin
+          for (int n = 0; n < int'(b); n++)
+            push(make(a[11:0], 0, 0));
+          drain();
+        end
+
         default: begin
           fail($sformatf("unknown operation %0h at %0d", code, pc));
           return;
@@ -925,8 +1101,9 @@ module lmu_tb;
       fail($sformatf("no cases for test %0s", test_name));
     end
 
-    // test mode is set before the resets and held for the whole run
+    // test mode is set before the resets
     test_mode = ops[0][32];
+    status_event();
     reset_shadow();
     for (int i = 0; i < HISTORY; i++) begin
       data_history[i] = 0;
@@ -950,6 +1127,8 @@ module lmu_tb;
       $display("%0s: %0d core cycles, %0d reports in the last epoch", test_name, core_cycle, completed);
       if (maybe_seen + maybe_missed > 0)
         $display("optional reports: %0d seen, %0d not sent", maybe_seen, maybe_missed);
+      if (status_stale_longest >= 0)
+        $display("status copy: a change was still unread %0d hclk cycles after it", status_stale_longest);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -36,7 +36,7 @@ OP = dict(
     stage=0x07, submit=0x08, submit_stream=0x09, core_reset=0x0A, host_reset=0x0B, both_reset=0x0C,
     rpt_mode=0x0D, wait_reports=0x0E, expect=0x0F, figure=0x10, check_reports=0x11,
     random_traffic=0x12, shadow_check=0x13, submit_reset=0x14, write_read=0x15, write_then_read=0x16,
-    write_twice=0x17, write_pair=0x18,
+    write_twice=0x17, write_pair=0x18, test_mode=0x19, watch=0x1A,
 )
 MUST, MAYBE = 1, 2
 ERROR_RESPONSE = 1
@@ -46,6 +46,15 @@ KIND_CORE, KIND_HOST, KIND_BOTH = 1, 2, 3
 
 # sample file kinds
 PPS_RISE, PPS_FALL = 0x10, 0x11
+
+# STATUS refresh bound of the interface specification, in hclk cycles
+STATUS_BOUND = 16
+
+# Poll timeouts in hclk cycles. A SETTLED poll of a copied field ends once the testbench holds the read
+# to the newest state. LOAD_ARM arms the load at most 3 core cycles after the write, and a core cycle is
+# never longer than an hclk cycle.
+SETTLED = 0
+ARMED = STATUS_BOUND + 3
 
 
 def size_flags(size):
@@ -124,10 +133,19 @@ class Run:
                 continue
             events, loads = self.timebase(job["epoch"]).events(by_epoch.get(job["epoch"], []))
             result = model.capture(desc, events, loads)
-            job["words"] = model.run_job(desc, result)
+            if "kept" in job:
+                job["words"] = kept_bank_job(desc, result, self.jobs[job["kept"]], job["written"])
+            else:
+                job["words"] = model.run_job(desc, result)
             job["capture"] = result
             results.append(model.decode_report(job["words"]))
         return results
+
+    def pps_entry(self, epoch, cycle):
+        for edge, stamp, _ in self.timebase(epoch).edges:
+            if edge == cycle + 3:
+                return 1, stamp & 0xFFFFFFFF
+        return 0, 0
 
     def write(self):
         folder = os.path.join(CASES, self.name)
@@ -140,6 +158,8 @@ class Run:
         with open(os.path.join(folder, "samples.hex"), "w") as out:
             out.write(HEADER)
             for (epoch, cycle, _, _), (kind, chan, data) in sorted(self.samples.items()):
+                if kind == PPS_RISE:
+                    chan, data = self.pps_entry(epoch, cycle)
                 out.write("%02x%010x%02x%02x%08x\n" % (epoch, cycle, kind, chan, data))
             out.write("ff%010x%02x%02x%08x\n" % (0, 0, 0, 0))
         with open(os.path.join(folder, "jobs.hex"), "w") as out:
@@ -153,6 +173,37 @@ class Run:
                 for w, word in enumerate(job["words"]):
                     value |= word << (64 * w)
                 out.write("%080x\n" % value)
+
+
+def kept_bank_job(desc, result, earlier, written):
+    """Report of a job whose capture and replica banks kept the earlier job's contents.
+
+    Only samples from index written[site] on reached the capture banks, and the replica was built
+    while no bank could be written, so the correlator reads the earlier job's replica. The gains
+    are the job's own, because the replica unit keeps them in registers.
+    """
+    windows = []
+    for site in range(4):
+        own = result["samples"][site]
+        old = earlier["capture"]["samples"][site]
+        windows.append([old[n] if n < written[site] else own[n] for n in range(len(own))])
+    kept = dict(result, samples=windows)
+    check(not kept["aborted"] and not any(kept["missing"]), "a kept-bank job must capture every site")
+    old_replica, _ = model.replica(earlier["desc"]["burst"])
+    own_replica, _ = model.replica(desc["burst"])
+    table = model.gains(model.autocorrelation(own_replica))
+    weak, edge, arrivals = [], [], []
+    for site in range(4):
+        bins = model.correlate(windows[site], old_replica)
+        found = model.leading_edge(bins, table, model.site_shift(bins), desc["thr"] & 0xFFFF,
+                                   desc["min_peak"] & 0xFFFFFFFF)
+        arrivals.append(found["a"])
+        weak.append(found["weak"])
+        edge.append(found["edge"])
+    late = kept["late"]
+    valid = [not (late[i] or weak[i] or edge[i]) for i in range(4)]
+    diffs = model.differences(kept["stamps"], arrivals, valid, desc["period"] & 0xFFFFFFFF)
+    return model.report_words(desc["job_id"], False, late, [False] * 4, weak, edge, arrivals, diffs)
 
 
 def pack_descriptor(desc):
@@ -285,7 +336,7 @@ def run_workload():
             run.op("stage", jobs[n + 1])
     run.op("wait_reports", 200000)
     run.op("figure", 3, count - 1, 4)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
     results = run.expected()
     for n, result in enumerate(results):
@@ -394,7 +445,7 @@ def run_edges():
         run.op("poll", STATUS, 0, 1 | 20000 << 32)
         run.submit_job(job)
     run.op("wait_reports", 100000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
 
     results = run.expected()
@@ -535,7 +586,7 @@ def run_timeslots():
     run.op("wait_cycle", 0, late_start + 2000)
     run.submit_job(job_late)
     run.op("wait_reports", 100000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
 
     results = run.expected()
     check(all(results[0]["valid"]) and all(results[1]["valid"]), "timeslot pair must be valid")
@@ -563,27 +614,27 @@ def run_timebase():
     run.op("wait_cycle", 0, 300)
     run.op("read", STATUS, 0, 0x88 << 32)
     run.op("wait_cycle", 0, 2100)
-    run.op("poll", STATUS, 0x80, 0x80 | 80 << 32)
-    run.op("poll", PPS_LO, 2003, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", STATUS, 0x80, 0x80 | SETTLED << 32)
+    run.op("poll", PPS_LO, 2003, 0xFFFFFFFF | SETTLED << 32)
     run.op("read", PPS_HI, 0, 0xFFFFFFFF << 32)
     run.op("write", LOAD_LO, first_value & 0xFFFFFFFF)
     run.op("write", LOAD_HI, first_value >> 32)
     run.op("write_twice", LOAD_ARM, 1)
     run.op("read", ERROR, 4, 0xF << 32)
     run.op("write", ERROR, 4)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("write_read", LOAD_LO, second_value & 0xFFFFFFFF, 0)
     run.op("write_read", LOAD_HI, second_value >> 32, 0)
     run.op("write", LOAD_ARM, 1)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("wait_cycle", 0, 4100)
-    run.op("poll", STATUS, 0, 0x8 | 80 << 32)
+    run.op("poll", STATUS, 0, 0x8 | SETTLED << 32)
     check(tb.stamp(4010) == 4003, "stamp at the load edge")
-    run.op("poll", PPS_LO, 4003, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", PPS_LO, 4003, 0xFFFFFFFF | SETTLED << 32)
     run.op("wait_cycle", 0, 6100)
     stamp = tb.stamp(6010)
     check(stamp == second_value + 6003 - 4004, "stamp after the load")
-    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | SETTLED << 32)
     run.op("read", PPS_HI, stamp >> 32, 0xFFFFFFFF << 32)
 
     # a load between two sites' first samples ends the job
@@ -622,12 +673,12 @@ def run_timebase():
     run.submit_job(job_b)
     run.op("poll", STATUS, 0, 1 | 4000 << 32)
     run.op("write", LOAD_ARM, 1)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("wait_reports", 100000)
     run.op("poll", STATUS, 0, 1 | 20000 << 32)
     run.submit_job(job_c)
     run.op("wait_reports", 100000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
 
     # LOAD_LO rewritten in the cycle after LOAD_ARM, while the load is in transfer
@@ -639,11 +690,11 @@ def run_timebase():
     run.op("write", LOAD_LO, fourth_value & 0xFFFFFFFF)
     run.op("write", LOAD_HI, fourth_value >> 32)
     run.op("write_pair", LOAD_ARM, 1, LOAD_LO << 32 | 0x2468ACE0)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("wait_cycle", 0, 102100)
     stamp = run.timebase(0).stamp(102010)
     check(stamp == fourth_value + 102003 - 101004, "stamp after the fourth load")
-    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | SETTLED << 32)
     run.op("read", PPS_HI, stamp >> 32, 0xFFFFFFFF << 32)
     run.op("read", ERROR, 0, 0xF << 32)
 
@@ -721,7 +772,7 @@ def run_registers():
     run.op("read", STATUS, 1, 0x1 << 32)
     run.op("wait_reports", 80000)
     run.op("poll", STATUS, 0, 0x71 | 200 << 32)
-    run.op("check_reports", 60)
+    run.op("check_reports")
 
     # the first hclk cycle after hresetn rises
     run.op("host_reset", 2, FIRST_CYCLE_SUBMIT)
@@ -770,7 +821,7 @@ def run_reset_core():
         run.op("submit", job, 0)
     run.op("write", LOAD_LO, 0x1234)
     run.op("write", LOAD_ARM, 1)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("read", STATUS, 1, 0x1 << 32)
     run.op("wait_cycle", 0, 12500)
     run.truncate(0, 12400)
@@ -778,17 +829,17 @@ def run_reset_core():
     epoch += 1
     run.op("read", ERROR, 8, 0xF << 32)
     run.op("write", ERROR, 8)
-    run.op("poll", STATUS, 0, 0xFFFF | 80 << 32)
+    run.op("poll", STATUS, 0, 0xFFFF | SETTLED << 32)
     run.op("shadow_check")
     run.op("rpt_mode", 1, 200)
     run.pulse(epoch, 1500)
     run.op("wait_cycle", epoch, 1600)
-    run.op("poll", PPS_LO, 1503, 0xFFFFFFFF | 80 << 32)
-    run.op("poll", STATUS, 0x80, 0x8B | 80 << 32)
+    run.op("poll", PPS_LO, 1503, 0xFFFFFFFF | SETTLED << 32)
+    run.op("poll", STATUS, 0x80, 0x8B | SETTLED << 32)
     after = real_job(run, epoch, 75, 4000)
     run.submit_job(after)
     run.op("wait_reports", 60000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
 
     # the first hclk cycle after core_rst_n rises
     refused = quick_job(run, epoch, 76, 100000, expect=False)
@@ -799,7 +850,7 @@ def run_reset_core():
     run.op("poll", STATUS, 0, 0x2 | 80 << 32)
     run.op("read", ERROR, 0, 0xF << 32)
     run.op("hclk_wait", 400)
-    run.op("check_reports", 60)
+    run.op("check_reports")
 
     # a submit while the core is held in reset
     held = quick_job(run, epoch, 77, 100000, expect=False)
@@ -811,7 +862,7 @@ def run_reset_core():
     run.op("poll", STATUS, 0, 0x2 | 80 << 32)
     run.submit_job(after)
     run.op("wait_reports", 60000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
     run.expected()
     return run
@@ -842,9 +893,9 @@ def run_reset_host():
     run.op("read", STATUS, 0, 0x7 << 32)
     run.op("shadow_check")
     run.op("read", ERROR, 0, 0xF << 32)
-    run.op("poll", STATUS, 0x30, 0x30 | 80 << 32)
+    run.op("poll", STATUS, 0x30, 0x30 | SETTLED << 32)
     run.op("wait_reports", 80000)
-    run.op("poll", STATUS, 0x200, 0xFFFF | 80 << 32)
+    run.op("poll", STATUS, 0x200, 0xFFFF | SETTLED << 32)
 
     # the first hclk cycle after hresetn rises, with a staged descriptor
     third = real_job(run, 0, 83, 60000)
@@ -853,7 +904,7 @@ def run_reset_host():
     run.op("stage", third)
     run.op("submit", third, MUST)
     run.op("wait_reports", 60000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
     run.expected()
     return run
@@ -941,7 +992,7 @@ def run_reset_sweep():
     job = real_job(run, epoch, 110, at + 3000)
     run.submit_job(job)
     run.op("wait_reports", 60000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.expected()
     return run
 
@@ -966,7 +1017,7 @@ def run_backpressure():
         run.op("wait_cycle", 0, at - 2000)
     run.op("rpt_mode", 0)
     run.op("wait_reports", 60000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.expected()
     return run
 
@@ -1019,7 +1070,7 @@ def run_products():
         run.op("poll", STATUS, 0, 1 | 20000 << 32)
         run.submit_job(job)
     run.op("wait_reports", 100000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
     run.op("read", ERROR, 0, 0xF << 32)
     results = run.expected()
     for result in results[:2]:
@@ -1028,7 +1079,7 @@ def run_products():
 
 
 def run_test_mode():
-    run = Run("test_mode", watchdog=30000, filler=128, seed=111, test_mode=True)
+    run = Run("test_mode", watchdog=120000, filler=128, seed=111, test_mode=True)
     armed = 0x0000000A7FFFF000
     rewritten = 0x13572468
     run.pulse(0, 400)
@@ -1042,8 +1093,8 @@ def run_test_mode():
     run.op("read", STATUS, 0, 0x8B << 32)
     run.op("write_read", THRESHOLD, 0x1234ABCD, 0xFFFF)
     run.op("wait_cycle", 0, 500)
-    run.op("poll", STATUS, 0x80, 0x80 | 80 << 32)
-    run.op("poll", PPS_LO, tb.stamp(500), 0xFFFFFFFF | 80 << 32)
+    run.op("poll", STATUS, 0x80, 0x80 | SETTLED << 32)
+    run.op("poll", PPS_LO, tb.stamp(500), 0xFFFFFFFF | SETTLED << 32)
 
     # LOAD_LO rewritten in the cycle after LOAD_ARM, while the load is in transfer
     run.op("write", LOAD_LO, armed & 0xFFFFFFFF)
@@ -1051,32 +1102,88 @@ def run_test_mode():
     run.op("write_pair", LOAD_ARM, 1, LOAD_LO << 32 | rewritten)
     run.op("read", LOAD_LO, rewritten, 0xFFFFFFFF << 32)
     run.op("read", ERROR, 0, 0xF << 32)
-    run.op("poll", STATUS, 0x8, 0xC | 80 << 32)
+    run.op("poll", STATUS, 0x8, 0xC | ARMED << 32)
     run.op("wait_cycle", 0, 1500)
-    run.op("poll", STATUS, 0, 0x8 | 80 << 32)
-    run.op("poll", PPS_LO, tb.stamp(1500) & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", STATUS, 0, 0x8 | SETTLED << 32)
+    run.op("poll", PPS_LO, tb.stamp(1500) & 0xFFFFFFFF, 0xFFFFFFFF | SETTLED << 32)
     run.op("wait_cycle", 0, 2500)
     stamp = tb.stamp(2500)
     check(stamp == armed + 2403 - 1404, "stamp after the load")
-    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | 80 << 32)
+    run.op("poll", PPS_LO, stamp & 0xFFFFFFFF, 0xFFFFFFFF | SETTLED << 32)
     run.op("read", PPS_HI, stamp >> 32, 0xFFFFFFFF << 32)
 
     # a job that captures nothing needs no macro
     job = quick_job(run, 0, 9, 3000)
     run.submit_job(job)
     run.op("wait_reports", 12000)
-    run.op("check_reports", 60)
+    run.op("check_reports")
 
     # a core reset restarts the count
     run.op("core_reset", 24)
     run.pulse(1, 300)
     run.op("wait_cycle", 1, 400)
-    run.op("poll", PPS_LO, 303, 0xFFFFFFFF | 80 << 32)
-    run.op("poll", STATUS, 0x80, 0xFF8B | 80 << 32)
+    run.op("poll", PPS_LO, 303, 0xFFFFFFFF | SETTLED << 32)
+    run.op("poll", STATUS, 0x80, 0xFF8B | SETTLED << 32)
     run.op("read", ERROR, 0, 0xF << 32)
+
+    # PPS_LO read in every cycle around pps edges at each phase of the 12-cycle status round
+    for n in range(12):
+        edge = 600 + 61 * n
+        run.pulse(1, edge)
+        run.op("wait_cycle", 1, edge)
+        run.op("watch", PPS_LO, 2 * STATUS_BOUND)
+
+    # Two jobs fill both slots' banks in functional mode. Two more are taken in test mode, build
+    # their replicas and capture their first 780 samples there, and finish in functional mode.
+    kept = keep_banks(run, 1, channel=12, functional=1500, test=46000)
+
     results = run.expected()
     check(all(results[job]["missing"]), "the quick job captures nothing")
+    for job in kept:
+        check(all(results[job]["valid"]), "kept-bank job %d must have valid pairs" % job)
     return run
+
+
+def keep_banks(run, epoch, channel, functional, test):
+    rng = run.rng
+    count = 1024 + 12
+    written = 780
+    bursts = [random_burst(rng), random_burst(rng)]
+    earlier_start = functional + 2500
+    later_start = test + 3400
+    resumed = test + 7400
+    for site in range(4):
+        for burst, start, split in ((bursts[0], earlier_start, count), (bursts[1], later_start, written)):
+            wave = waveform(burst, simple_paths(rng, rng.uniform(20, 110)), 40, rng, count, 2500)
+            cycles = dense_cycles(start, site, split) + dense_cycles(resumed, site, count - split)
+            run.stream(epoch, channel, site, cycles, wave)
+    # the second job of each pair starts 10 samples into the stream
+    earlier = [run.job(epoch, channel, earlier_start + 40 * n, earlier_start + 9000, DENSE_PERIOD, 13107, 500,
+                       bursts[0]) for n in range(2)]
+    later = [run.job(epoch, channel, later_start + 40 * n, later_start + 20000, DENSE_PERIOD, 13107, 500,
+                     bursts[1]) for n in range(2)]
+    for n, job in enumerate(later):
+        run.jobs[job]["kept"] = earlier[n]
+        run.jobs[job]["written"] = [written - 10 * n] * 4
+
+    run.op("wait_cycle", epoch, functional)
+    run.op("test_mode", 0)
+    for job in earlier:
+        run.op("poll", STATUS, 0, 1 | 4000 << 32)
+        run.submit_job(job)
+    run.op("wait_reports", 60000)
+    run.op("check_reports")
+    run.op("wait_cycle", epoch, test)
+    run.op("test_mode", 1)
+    for job in later:
+        run.op("poll", STATUS, 0, 1 | 4000 << 32)
+        run.submit_job(job)
+    run.op("wait_cycle", epoch, resumed - 400)
+    run.op("test_mode", 0)
+    run.op("wait_reports", 60000)
+    run.op("check_reports")
+    run.op("read", ERROR, 0, 0xF << 32)
+    return later
 
 
 RUNS = dict(
