@@ -85,7 +85,8 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.t
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
 
 # job
-# The reference holds x where a case has no default, so an x there may take any value (golden_x).
+# Every x of the reference must stay unseen (golden_x: free). The control rule is off because with three clocks the
+# checker drops the hints and ends without an answer, so pulses on clocks and resets are not looked for here.
 	@{ \
 		echo "input_paths:"; \
 		echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
@@ -94,7 +95,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.t
 		echo "verilog_design2_top: $(TOP)"; \
 		echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
 		echo "mode: replace"; \
-		echo "golden_x: dont_care"; \
+		echo "golden_x: free"; \
 		echo "coarse_cells: true"; \
 		echo "clock: [$(EQUIVALENCE_CLOCKS)]"; \
 		echo "constants: {scan_en: 0}"; \
