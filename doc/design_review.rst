@@ -194,3 +194,55 @@ Second round
      - Ts is a fixed-point number with 16 fraction bits, and only the final D
        is rounded.
      - model test; bench run ``test=timeslots`` with Ts of 1,246.154
+
+Findings after layout
+---------------------
+
+These came from the layout, the clock report and the mutant analysis after the RTL freeze. None needed an RTL
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The routing stage read its constraints before any wire existed, so the port budgets counted from the
+       register nearest the unwired tree's mean while sign-off, reading after extraction, counted from another.
+       The flow then repaired port paths against a reference 1.1 ps away from sign-off's.
+     - low
+     - The routing and ECO stages read the constraints again after each wire estimate and extraction.
+     - ``make check-routed`` (every port delay names a reference register); sign-off slack check in the
+       closure run (runs/closure.rst)
+   * - L2
+     - The SRAM window of 85 to 95 ps, an allocation made before layout, could not be met together with the
+       300 ps nominal insertion: 23 of 42 SRAMs arrived 80 to 85 ps early, while their input hold at FF
+       still kept 37 ps.
+     - medium
+     - The window is derived from the routed table: 60 to 100 ps, with 20 ps kept at the input hold at FF and
+       the input setup at SS (specification, SRAM offset window).
+     - ``make clock-report``: ``sram_offsets`` and ``sram_window_basis``
+   * - L3
+     - The interface did not say what test mode does to the memories, so no run could show a bank written
+       while test_mode is 1.
+     - low
+     - Interface specification, Test mode: every SRAM is deselected and keeps its contents; test_mode changes
+       only with the clocks low.
+     - bench run ``test=test_mode`` (capture and replica build in test mode, later reports bit for bit)
+   * - L4
+     - The sweep reads capture samples 0 to 734 only (591 + 143), so the banks of samples 768 to 1,023 (one of
+       four per site and slot, eight macros) hold data that no output uses. A fault on their enables, such as
+       sign-off's mutant 13, cannot be seen at any port.
+     - low
+     - None: the requirements fix the 1,024-sample window and the RTL is frozen. Listed in signoff/pending.
+     - mutant record in signoff/pending
+   * - L5
+     - The testbench polled STATUS for up to 80 hclk cycles against the stated bound of 16.
+     - low
+     - The bound is derived at the slowest ratio (test mode, 1 + 12 + 3 cycles) in the interface
+       specification, and every read of the copied bits is held to it.
+     - bench runs, ``test=test_mode`` with pps edges at every phase of the status round
