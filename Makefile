@@ -194,3 +194,4 @@ ci:
 .PHONY: gds signoff ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
+include handoff.mk

@@ -109,3 +109,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# hand-off abstracts, refreshed by make views
+[[rebuilt]]
+committed = "views/lmu.lef"
+built = "build/lmu/handoff/lmu.lef"
+
+[[rebuilt]]
+committed = "views/lmu_*.lib"
+built = "build/lmu/handoff/lmu_*.lib"
