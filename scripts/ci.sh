@@ -38,6 +38,10 @@ step hold make hold-share
 step floorplan make check-floorplan
 step early make early
 
+# hand-off views read back, and the committed abstracts against the rebuilt ones
+step handoff make handoff
+step rebuilt signoff run signoff/lmu.toml --only rebuilt --out build/signoff-rebuilt
+
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
 fi

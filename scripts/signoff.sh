@@ -33,6 +33,7 @@ summary() {
     clock-report) grep -E '^(clock plan|pass skew_table|FAIL)' "$2" | tr '\n' ' ' ;;
     floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
     slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
+    views) echo "LEF and Liberty of the final database in build/lmu/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
     *) tail -1 "$2" ;;
   esac
@@ -44,6 +45,9 @@ if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
   exit 1
 fi
+
+# the abstracts that sign-off's rebuilt check compares with views/
+step views make build/lmu/handoff/lmu.lef build/lmu/handoff/lmu_ss.lib build/lmu/handoff/lmu_ff.lib
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
 step signoff bash -c 'signoff run signoff/lmu.toml -j 8 "$@" && grep -q "^SIGNOFF PASS" '"$logs"'/signoff.log' _ "$@"
