@@ -33,6 +33,7 @@ summary() {
     clock-report) grep -E '^(clock plan|pass skew_table|FAIL)' "$2" | tr '\n' ' ' ;;
     floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
     slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
+    layout) echo "routed: $(head -1 build/lmu/reports/route.txt); ECO: $(tail -1 build/lmu/reports/eco.txt)" ;;
     views) echo "LEF and Liberty of the final database in build/lmu/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
     *) tail -1 "$2" ;;
