@@ -1,0 +1,630 @@
+Wivenhoe-LMU integration
+========================
+
+``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
+hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
+core_clk at 1.35 GHz (740.7 ps), its AHB-Lite register side runs on hclk at
+2.5 ns, and every register lies on one of 16 scan chains. The block is handed
+to chip integration as a routed layout with constraints for two modes (func and
+shift), a skew table and the hold-buffer figure. Its function is given in the
+specification and its ports and registers in the interface specification.
+
+Every figure in this document comes from the final layout, build stamp
+f1ef89ebc3cc (the hash of the flow's inputs), and the closure run that signed it
+off (runs/closure.rst).
+Each section keeps the figures taken from the layout's reports in one place, at
+its end, with the report that gives each of them.
+
+Placement
+---------
+
+The die is a rectangle of about 2:1, long from west to east, with its origin at
+the south-west corner. The core is inset by 2.16 um on every side. It was sized
+from a starting utilization of 63%. The area of the standard cells with their
+scan flops and of the macros, over 0.63, gives the core area, which is rounded
+to the nearest even number of 0.27 um rows that puts the pins of the north
+macro row on M4 tracks, and to whole 0.054 um sites.
+
+The macros stand in two rows of 21 against the north and south core edges, with
+the datapath in the band between them. Inside the block the band keeps 1.08 um
+clear of each macro row, and the pin channels between back-to-back macro pairs
+(5 um for a fakeram7_256x32 pair, 7 um for a fakeram_256x64 pair) hold hard
+placement blockages, with soft blockages 4.32 um deep where they open into the
+band. These keep-outs are part of the routed DEF and concern the chip only if
+the block is reopened.
+
+Signals are routed on M2 to M7, and M8 and M9 carry the supply straps alone.
+The LEF abstract obstructs M1 to M7 over the block and leaves M8 and M9 to the
+supply pins, so the chip's own mesh can cross the block on those layers. Signal
+pins lie on the die edge, on M4 at the west and east edges and on M5 at the
+north edge, and keep 2.16 um from every corner. The south edge has no pins. The
+west sample bus enters opposite the east sample bus and the report stream,
+within the height of the band. The AHB-Lite pins lie over the bin banks, where
+the host logic sits, and the reset, 1PPS and test-control pins lie within 20 um
+of the die's centre line, beside core_clk. Each scan_in and its scan_out stand
+together, one pair for each sixteenth of the core width.
+
+Supply
+~~~~~~
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the straps
+of the block's mesh on M8 (east to west) and M9 (north to south), 1.6 um wide
+at a pitch of 21.6 um for each net, with each VSS strap 1.0 um below or to the
+west of its VDD strap. The mesh below them has M1 and M2 rails under the rows,
+and straps on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um) and M7
+(0.544 um every 10.8 um). The SRAMs' own supply pins are on M4 and are reached
+by the M5 straps that cross them.
+
+The chip's grid must connect to every M9 strap of both nets, because the block's
+drop was measured with each of them held at the supply. A chip mesh on M8 and M9
+at the same pitch and offsets joins the straps along their whole length.
+
+The specification's limit on static drop is 3% of the 0.63 V supply per rail at
+SS, 18.9 mV. The block's figure below is its own share, with the M9 straps as
+ideal sources and every macro counted as active, at the power of the workload
+run at SS. The chip's drop from its supplies to the straps adds to it.
+
+Figures
+~~~~~~~
+
+Figures of the final layout. Outline, from the floorplan
+stage (``make floorplan``) and the routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 304.182 x 152.280 um (46,320.8 um2)
+   * - core
+     - 299.862 x 147.960 um, 548 rows
+   * - standard cells with scan flops, at the floorplan
+     - 10,394.4 um2
+   * - macros (42)
+     - 17,556.0 um2
+   * - starting utilization
+     - 63.0%
+   * - band between the macro rows
+     - 45.24 to 107.04 um from the south die edge (61.80 um)
+
+Signal pins, from the routed DEF. Positions run along the edge from the die's
+south-west corner (y on the west and east edges, x on the north edge). Pins on
+M4 are 0.084 um deep and 0.024 um wide, and pins on M5 0.024 um wide and
+0.084 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - position (um)
+   * - west sample bus
+     - ``sin_data``, ``sin_site``, ``sin_chan``, ``sin_valid`` (42)
+     - west
+     - M4
+     - 46.764 to 104.940
+   * - east sample bus
+     - ``sout_data``, ``sout_site``, ``sout_chan``, ``sout_valid`` (42)
+     - east
+     - M4
+     - 46.668 to 104.652
+   * - report stream
+     - ``rpt_data``, ``rpt_last``, ``rpt_valid``, ``rpt_ready`` (67)
+     - east
+     - M4
+     - 68.460 to 106.956
+   * - core clock
+     - ``core_clk``
+     - north
+     - M5
+     - 152.076
+   * - reset, 1PPS, test control
+     - ``core_rst_n``, ``pps``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - north
+     - M5
+     - 171.660 to 172.044
+   * - AHB-Lite
+     - ``hclk``, ``hresetn`` and the slave's inputs and outputs (88)
+     - north
+     - M5
+     - 209.772 to 248.076
+   * - scan
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - 11.052 to 293.148
+
+Supply pins, from the routed DEF. The first strap is given by its lower or left
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - first strap
+     - extent (um)
+   * - VDD
+     - M9
+     - 14
+     - x = 5.960
+     - y = 2.151 to 150.129
+   * - VSS
+     - M9
+     - 14
+     - x = 3.360
+     - y = 2.151 to 150.129
+   * - VDD
+     - M8
+     - 7
+     - y = 5.960
+     - x = 2.160 to 302.022
+   * - VSS
+     - M8
+     - 7
+     - y = 3.360
+     - x = 2.160 to 302.022
+
+Static drop and power, from the whole sign-off run (checks ``ir`` and
+``power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop on VDD at SS
+     - 14.5 mV (2.30%), worst at u_capture.g_bank[14]
+   * - static drop on VSS at SS
+     - 12.2 mV (1.94%), worst at u_capture.g_bank[12]
+   * - power at SS on the workload run (``test=workload``)
+     - 264.2 mW
+
+Clocks
+------
+
+The block has three clocks. core_clk clocks the datapath and every SRAM, hclk
+the register side of the AHB-Lite slave, and scan_clk both trees in shift mode.
+Each functional clock passes a clock mux that selects scan_clk while test_mode
+is 1, and each tree is driven by its mux alone.
+
+Insertion is measured by ``make clock-report`` on the routed database, one
+corner and one mode a session, with the wires extracted by the kit's rules and
+the derates of the mode's constraints (0.95 early, 1.05 late). A register's
+arrival runs from the clock port to its clock pin. Early is the earliest
+register's early arrival and late the latest register's late arrival. Mean is
+the mean over the registers of each register's arrival midway between its early
+and late arrivals. SRAMs are left out of all three. The port registers are
+those that an input port reaches or that reach an output port.
+
+Every SRAM is clocked ahead of the core_clk registers. Each SRAM's offset
+(its arrival less the register mean at the same corner), with the slack at its
+input pins and of its read paths at SS and FF, is in the skew table, which is
+generated from the routed database (``make skew-table``). The offsets are
+internal to the block and ask nothing of the chip.
+
+hclk's tree is delayed at its root toward the core_clk register mean, so that
+both trees carry scan_clk alike in shift mode. That delay is no offset against
+core_clk. The two clocks are asynchronous, and every crossing between them is
+bounded inside the block without clock latency, so the chip needs no balance
+between core_clk and hclk.
+
+A neighbour's tree must match the port registers' mean of its clock at both
+corners. A neighbour register that exchanges data with lmu is then clocked that
+long after the clock reaches lmu's pin. The port budgets count from the
+register nearest the mean of all registers, and the block's own timing already
+covers the difference between the two means. Where a neighbour's registers are
+clocked d ps later than that, its paths from lmu's outputs gain d ps of setup
+and lose d ps of hold, and its paths into lmu's inputs lose d ps of setup and
+gain d ps of hold. An earlier clock does the reverse. On the AHB-Lite side the
+same holds for hclk, and at the tester ports for scan_clk.
+
+Figures
+~~~~~~~
+
+Figures of the final layout. Insertion in ps, from
+``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (mode)
+     - registers (port registers)
+     - corner
+     - early
+     - mean
+     - late
+     - port registers' mean
+   * - core_clk (func)
+     - 11,665 (169)
+     - SS
+     - 265.5
+     - 296.4
+     - 328.9
+     - 297.9
+   * - core_clk (func)
+     -
+     - FF
+     - 157.5
+     - 177.1
+     - 195.0
+     - 177.8
+   * - hclk (func)
+     - 1,002 (993)
+     - SS
+     - 297.2
+     - 321.1
+     - 345.6
+     - 321.1
+   * - hclk (func)
+     -
+     - FF
+     - 175.0
+     - 188.9
+     - 202.8
+     - 188.9
+   * - scan_clk (shift)
+     - 12,667 (1,177)
+     - SS
+     - 292.7
+     - 326.6
+     - 374.7
+     - 345.6
+   * - scan_clk (shift)
+     -
+     - FF
+     - 169.9
+     - 191.0
+     - 216.6
+     - 200.4
+
+Other clock figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - core_clk register spread at SS
+     - 17.5 ps (289.0 to 306.5 ps midway)
+     - ``make clock-report``
+   * - insertion with offsets at SS
+     - 305.1 ps
+     - ``make clock-report``
+   * - SRAM offsets at SS (window 60 to 100 ps early)
+     - -80.4 to -89.5 ps
+     - ``make clock-report``
+   * - SRAM offsets at FF
+     - -46.7 to -55.0 ps
+     - ``make clock-report``
+   * - delay at the hclk root
+     - 7 buffers
+     - ``make cts``
+   * - core_clk port registers' mean at SS, sign-off's own extraction
+     - 300.0 ps over 166 port registers, none more than 5.2 ps from it
+     - sign-off check ``clocks``
+
+Interfaces
+----------
+
+The port budgets below are maxima, and every minimum input and output delay is
+0. Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 4 fF.
+Setup uncertainty is 22 ps on core_clk and 75 ps on hclk and scan_clk, hold
+uncertainty 10 ps on each, and the SRAM arcs carry derates of 0.90 and 1.10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``sin_data``, ``sin_site``, ``sin_chan``, ``sin_valid``
+     - func
+     - core_clk
+     - 330
+     -
+   * - ``sout_data``, ``sout_site``, ``sout_chan``, ``sout_valid``
+     - func
+     - core_clk
+     -
+     - 300
+   * - ``rpt_data``, ``rpt_last``, ``rpt_valid``
+     - func
+     - core_clk
+     -
+     - 370
+   * - ``rpt_ready``
+     - func
+     - core_clk
+     - 370
+     -
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``
+     - func
+     - hclk
+     - 1,100
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - func
+     - hclk
+     -
+     - 1,100
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - func
+     - core_clk
+     - 370.35
+     - 370.35
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - func
+     - hclk
+     - 1,250
+     - 1,250
+   * - every data input and every output
+     - shift
+     - scan_clk
+     - 2,000
+     - 2,000
+
+Each budget counts from the clock pin of one register of its clock, the one
+whose arrival lies nearest the clock's register mean at every corner of the
+timing session. The constraints find it with the sign-off procedure
+``at_mean_arrival`` once the tree is built, so it follows the layout and the
+session. The plain SDC of the hand-off names it. In func mode the scan ports
+take half a period of their chain's clock on each side. In shift mode the
+tester takes a fifth of the 10 ns period on each side, at every input except the
+three clock ports, test_mode and scan_en, and at every output.
+
+pps and core_rst_n are asynchronous. Each enters a three-flop synchroniser on
+core_clk, and the wire to its first stage is held within one core_clk period.
+hresetn reaches the core_clk domain only as a flag through a synchroniser. No
+input port reaches an output port without passing a register, in either mode.
+
+The west sample bus carries a sample in every cycle in which sin_valid is 1 and
+has no backpressure. The east bus repeats the data, site, channel and valid
+exactly 4 cycles later, whether or not a job captures the sample (interface
+specification, Sample buses).
+
+On the report stream a word moves in a cycle in which rpt_valid and rpt_ready
+are both 1. rpt_ready is registered at the east edge behind a two-entry skid
+buffer, so neither rpt_valid nor rpt_data depends on rpt_ready in the same
+cycle. The location packer may hold rpt_ready low for any number of cycles, and
+a word stays on the port until it is taken. A report is five words with
+rpt_last on the fifth, and reports come in the order in which their descriptors
+were accepted (interface specification, Report stream).
+
+The AHB-Lite slave decodes haddr[11:0] and takes word transfers only. It
+completes a transfer with zero wait states and an OKAY response, and gives a
+two-cycle ERROR response to a size other than a word, a misaligned or unlisted
+address, and a submit while the core is in reset, which is decided in the
+address phase. hrdata comes from a register (interface specification,
+Registers). The AHB system must release hresetn in step with hclk, because
+hresetn is timed as an input of hclk.
+
+pps counts on its rising edge. The edge is seen in the cycle that begins at the
+third rising core_clk edge after pps rises, and the count of that cycle is
+stamped (specification, Timebase). A pps that is high across a core reset gives
+no edge. The specification sets no minimum pulse width for pps.
+
+Resets
+------
+
+The logic uses synchronous resets, because ASAP7's scan flip-flops have none,
+so each clock must run while its reset is asserted. Each reset acts on its
+own domain and reaches the other as a synchronised flag. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - while asserted
+     - after release
+   * - ``core_rst_n``, asynchronous, active low
+     - 24 core_clk cycles
+     - sout_valid and rpt_valid are 0, and samples are neither captured nor
+       passed east. Jobs in flight and queued reports are dropped. The AHB-Lite
+       slave still answers, a submit gets an ERROR response once the reset has
+       reached hclk, and STATUS bit 1 is set.
+     - The count is 0 in the cycle that begins at the third rising core_clk
+       edge after core_rst_n rises. Jobs are taken again, and the register
+       file has kept its contents.
+   * - ``hresetn``, active low, released in step with hclk
+     - 2 hclk cycles
+     - hreadyout is 1 and hresp is 0 from the first hclk edge with hresetn
+       low. The host registers, slots, error bits and status copy return to
+       their reset values. The core runs on, and a job that it has taken is
+       reported on the stream.
+     - The status and load handshakes restart, and STATUS reads 0 in its
+       copied bits until the next refresh.
+
+sout_data, sout_site and sout_chan follow the west bus in every cycle, also
+during a core reset, and in the first cycle of a core reset sout_valid still
+shows the sample that entered four cycles before (interface specification,
+Sample buses). A descriptor or load value that the core has not acknowledged
+is dropped by either reset. The core reset sets ERROR bit 3 for it, and the host
+reset, which clears the error bits, sets none. The
+outcome in each phase of a handshake is tabled in the interface specification
+(Resets). When both resets are asserted together, both domains return to their
+reset state, and because the host reset clears the error bits, no error bit is
+left set.
+
+Test
+----
+
+test_mode changes only between bus transfers and while core_clk, hclk and
+scan_clk are all low (interface specification, Test mode). While it is 1, both
+clock muxes select scan_clk and every SRAM is deselected. scan_en belongs to the scan_clk domain. While it is 1, every
+scan flop takes its scan input and every clock gate is opened through its test
+enable. In
+functional mode both are 0, the tester holds scan_clk low, and every scan_out is
+0, because each chain leaves through an AND gate with scan_en and a port
+buffer. In shift mode the tester holds core_clk and hclk low and runs scan_clk
+at 10 ns.
+
+Chain k runs from scan_in[k] to scan_out[k]. Each chain lies within one clock
+domain, so no lockup latches are needed, and the first stages of the
+synchronisers are kept off the chain ends. The scan flops have an inverted
+output only, so a chain of odd length returns the complement of what was
+shifted in. The constraints time shift alone among the test modes, and capture
+cycles with scan_en at 0 under scan_clk are not a mode of their own.
+
+Each SRAM's chip enable is gated with test_mode in its wrapper, so while
+test_mode is 1 no SRAM is read or written, and the contents written before test
+mode are kept through scan shift. The SRAM arrays are not reached by scan, and
+the block contains no memory self-test.
+
+Figures
+~~~~~~~
+
+Figures of the final layout. Chains, from the placement
+stage's chain report (``make place``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - returns
+   * - 0, 3, 6, 9, 12
+     - core_clk
+     - 777
+     - complement
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - core_clk
+     - 778
+     - true
+   * - 15
+     - hclk
+     - 1,002
+     - true
+
+The 16 chains hold 12,667 flops, and 9 synchroniser first stages are kept off
+the chain ends.
+
+SRAM black boxes
+----------------
+
+The kit ships no layout for its SRAM macros, so the hand-off GDS streams each of
+them as an empty cell of the macro's own name: fakeram7_256x32 for the 32
+capture banks and the 2 replica banks, and fakeram_256x64 for the 8 bin banks.
+The GDS is written by ``make gds``, which reads the routed DEF with KLayout and
+replaces the abstracts of the standard cells with their layout. The empty cells
+are placed as in the DEF.
+
+Chip integration merges the memory vendor's layout in their place. A cell of the
+same name in the vendor's GDS replaces the empty one and so takes the position
+and orientation of every instance. The vendor's layout must therefore agree with
+the kit abstract that the block was placed with, in outline (8.360 x 42.000 um
+for fakeram7_256x32 and 16.720 x 42.000 um for fakeram_256x64), origin, signal
+pins and supply pins, all of which are on M4. Sign-off's DRC and LVS of the GDS
+took each black box as the pins of its LEF. ASAP7 has no LVS deck, so the GDS
+was traced for connectivity only. The DRC deck runs on 100 of the die's 496
+windows a draw; the whole sign-off run and three further draws found no judged
+marker, and at least 116 windows were in none of the four draws
+(runs/drc_seeds.rst). DRC and LVS of the whole merged layout are therefore left
+to the chip.
+
+Hold buffers, Vt mix and open items
+-----------------------------------
+
+The hold-buffer figure is the area of the buffers that hold repair inserted
+(named ``hold`` and a number) over the standard-cell area without fill, decap,
+taps and macros, on the final netlist. The specification's limit is 6%. The Vt
+mix counts every standard cell except fill, decap and taps, and the
+specification's limit is 25% SLVT.
+
+Open items stand in the sign-off pending list, one row each. One row stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - ``mutant_test_mode_sram``
+     - Sign-off's mutant 13 (29 of 30 caught) removes the test-mode hold-off
+       of one capture bank's enable. That bank holds samples 768 to 1,023 of
+       its site, which no correlation reads (the sweep reads samples 0 to
+       734), so no port shows the fault. The same fault on every bank whose
+       contents are read is caught by the test_mode run of the testbench.
+
+Figures
+~~~~~~~
+
+Figures of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - hold buffers
+     - 3,865 buffers, 316.1 of 11,150.0 um2, 2.84%
+     - ``make hold-share``
+   * - routed standard cells
+     - 74,282
+     - routing stage report (``make route``)
+   * - LVT
+     - 25,998 (35.0%)
+     - routing stage report
+   * - RVT
+     - 43,681 (58.8%)
+     - routing stage report
+   * - SLVT
+     - 4,603 (6.2%)
+     - routing stage report
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into build/lmu/handoff/. The LEF abstract and
+the Liberty models are also committed under views/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - merged layout, with the SRAMs as empty cells of their own name
+   * - routed DEF
+     - placement, wiring, pins and supply straps
+   * - LEF abstract
+     - outline, signal and supply pins, obstructions on M1 to M7
+   * - Liberty
+     - timing model of the block at SS and at FF
+   * - netlists
+     - one with the physical cells (fill, decap, taps) and one without
+   * - SPEF
+     - extracted wires, one for each corner
+   * - routed database
+     - the layout tool's own database (OpenROAD reads the routed DEF instead)
+   * - SDC
+     - plain constraints for func and for shift
+   * - skew table
+     - SRAM offsets and slacks at SS and FF
+   * - hold-buffer figure
+     - the hold-buffer share of the final netlist
+
+The Liberty models were timed against the flat block in a one-instance wrapper
+with the block's own constraints, and every port group's worst slack agreed
+within 1.0 ps at SS and FF (largest difference 0.73 ps). Two properties of the
+models matter at the chip:
+
+* The flat block takes up to 17 ps at SS of clock reconvergence credit on its
+  output paths, which a model cannot carry, so the models' output slacks are
+  that much pessimistic.
+* The bounds on pps, core_rst_n and hresetn into core_clk ignore clock latency
+  in the block's constraints, while the models' setup arcs subtract the capture
+  register's clock latency. A top that constrains these inputs with
+  ``-ignore_clock_latency`` against the models reads them about 257 ps at SS
+  optimistic; it must shorten each bound by that latency.
