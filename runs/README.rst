@@ -24,13 +24,15 @@ clock_tree.rst         routed, ECO      +11.0      0           +7.1      none   
 signoff_final.rst      whole sign-off   +16.6      0           +6.8      none        0      11,146
 route_checks.rst       routed, ECO      +22.5      0           +7.0      none        0      11,150
 closure.rst            whole sign-off   +28.3      0           +6.7      none        0      11,150
+release_1.0.rst        whole sign-off   +28.3      0           +6.7      none        0      11,150
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last pair are the second session's layout
 (clock tree of run D in clock_tree.rst): the project's clock report, one corner a session, and the sign-off
-command's whole run. The last two rows are the final layout (build stamp f1ef89ebc3cc), routed with the
+command's whole run. The last three rows are the final layout (build stamp f1ef89ebc3cc), routed with the
 constraints read again after extraction: the flow's own report, and the closure run of ``make signoff`` from a
-fresh clone. drc_seeds.rst records three further DRC draws on its GDS. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
+fresh clone, and the release run of release 1.0 (commit 1e29e7d). drc_seeds.rst records three further DRC draws on
+its GDS. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
 
 Cell counts at 29 lanes
