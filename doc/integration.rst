@@ -10,8 +10,8 @@ shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
 Every figure in this document comes from the final layout, build stamp
-f1ef89ebc3cc (the hash of the flow's inputs), and the closure run that signed it
-off (runs/closure.rst).
+f1ef89ebc3cc (the hash of the flow's inputs), and from the closure run that
+built and checked it (runs/closure.rst), whose figures release 1.0 repeated.
 Each section keeps the figures taken from the layout's reports in one place, at
 its end, with the report that gives each of them.
 

@@ -27,7 +27,7 @@ closure.rst            whole sign-off   +28.3      0           +6.7      none   
 release_1.0.rst        whole sign-off   +28.3      0           +6.7      none        0      11,150
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
-Rows up to the first routing use 24 lanes. The two rows before the last pair are the second session's layout
+Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
 (clock tree of run D in clock_tree.rst): the project's clock report, one corner a session, and the sign-off
 command's whole run. The last three rows are the final layout (build stamp f1ef89ebc3cc), routed with the
 constraints read again after extraction: the flow's own report, and the closure run of ``make signoff`` from a
