@@ -31,7 +31,7 @@ macro      FAIL macros_legal: bank 0 of the bins is PLACED and overlaps bank 1 (
 supply     FAIL supplies_connected: 1 of 337420 supply pins are on no supply net: _075630_/VDD          2
 wire       FAIL nets_routed: 1 nets of two pins or more have no wire: _000001_                          2
 router     FAIL router_clean: eco_drc.rpt is missing or lists violations                                2
-slvt       FAIL slvt_share: 4340 of 74293 standard cells are SLVT, 5.8% (at most 5.0%), with a 5% limit   2
+slvt       FAIL slvt_share: 4340 of 74293 standard cells are SLVT, 5.8% (at most 5.0%)                      2
 =========  ===========================================================================================  ======
 
 The first form of the constraint check looked for the calling file in the Tcl frame and missed the spoiled
