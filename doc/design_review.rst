@@ -238,11 +238,60 @@ change.
        four per site and slot, eight macros) hold data that no output uses. A fault on their enables, such as
        sign-off's mutant 13, cannot be seen at any port.
      - low
-     - None: the requirements fix the 1,024-sample window and the RTL is frozen. Listed in signoff/pending.
-     - mutant record in signoff/pending
+     - Release 1.0: none, because the requirements fix the 1,024-sample window and the RTL is frozen.
+       Release 1.1 gives each site a search offset of 0 to 289 samples (specification, ECO for search
+       offsets), so every capture bank serves the function.
+     - release 1.1: bench runs ``test=test_mode`` (offset 289 on every site of both slots after captures in
+       test mode) and ``test=workload`` (random offsets); lmu_offset's mutant check
    * - L5
      - The testbench polled STATUS for up to 80 hclk cycles against the stated bound of 16.
      - low
      - The bound is derived at the slowest ratio (test mode, 1 + 12 + 3 cycles) in the interface
        specification, and every read of the copied bits is held to it.
      - bench runs, ``test=test_mode`` with pps edges at every phase of the status round
+
+ECO for search offsets
+----------------------
+
+The ECO plan (specification, ECO for search offsets) was reviewed before the patch was written, against the
+requirements and the specification, by a reviewer who had no part in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The import took the cones of changed registers alone. Bit 14 of an arrival field is a constant 0 in
+       release 1.0 (at most 16,319), and o(0) = 256 with k = 1 gives 16,384. The register behind
+       rpt_data[14] would be copied, but the port would stay on its old driver and the register would then be
+       removed as unloaded. An adder between the read-index register and the macro pins would likewise be
+       missed, so the bank mux would select bank 1 while the macros read bank 0.
+     - high
+     - Every endpoint is compared by an equivalence run of the two synthesized netlists: register data pins,
+       output ports, macro input pins and clock gate enables. The adder stands ahead of the read-index
+       register, so the macro address logic does not change.
+     - equivalence of the ECO netlist with the patched RTL (``make offset-equivalence``, sign-off's equiv and
+       rtl checks); bench runs with arrivals of 16,384 and more
+   * - E2
+     - A new flop placed beside a capture bank could be hung on that SRAM's leaf, which runs 80 ps early at SS,
+       so the register spread would reach 90 ps against 60 and its paths would lose 49 ps of hold at FF.
+     - medium
+     - The clock stage takes only leaves whose every sink is a register, under the new netlist's own clock
+       or clock gate.
+     - ``make offset-clock-report`` (register spread and the SRAM offset window on the ECO database)
+   * - E3
+     - Cells "left without a load" also matched taps, fill and decaps, which have no output.
+     - low
+     - The sweep walks back from the nets that the moved endpoints left and removes logic cells only.
+     - sign-off's frozen check (no start cell removed beyond the listed cones), drc and lvs
+   * - E4
+     - The plan gave the ECO no sign-off configuration, so nothing would run the crossings, the clock report
+       or the equivalence on the ECO database.
+     - low
+     - signoff/lmu_offset.toml with release 1.0's limits, a frozen table and the ECO's own targets.
+     - ``make signoff`` (runs/release_1.1.rst)

@@ -229,7 +229,8 @@ order in which their descriptors were accepted.
      - 0
    * - 1
      - 16i + 15 : 16i
-     - arrival a(i) of site i in 1/64 sample, zero-extended from 14 bits
+     - arrival a(i) of site i in 1/64 sample from the window's first sample,
+       zero-extended from 15 bits
    * - 2
      - 31:0, 63:32
      - D(0,1), D(0,2)
@@ -255,6 +256,10 @@ completes with OKAY and changes nothing. From the first hclk edge with hresetn
 low until it rises, hreadyout is 1 and hresp is 0.
 
 A read in the cycle after a write to the same register returns the new value.
+
+OFFSET01, OFFSET23 and ERROR bit 4 exist from release 1.1 on. In release 1.0
+their addresses are not listed, so a transfer to them gets an ERROR response,
+every search starts at the window's first sample and arrivals are at most 9,151.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +319,16 @@ A read in the cycle after a write to the same register returns the new value.
      - RW
      - 0
      - 19:0 burst bits 147 to 128
+   * - 0x034
+     - OFFSET01
+     - RW
+     - 0
+     - 8:0 search offset o(0), 24:16 search offset o(1), in samples
+   * - 0x038
+     - OFFSET23
+     - RW
+     - 0
+     - 8:0 search offset o(2), 24:16 search offset o(3), in samples
    * - 0x040
      - SUBMIT
      - W
@@ -355,7 +370,7 @@ A read in the cycle after a write to the same register returns the new value.
      - 0
      - count at the last pps edge, bits 63:32
 
-JOB to BURST4 are staging registers. Software fills them and writes SUBMIT. A
+JOB to OFFSET23 are staging registers. Software fills them and writes SUBMIT. A
 submit copies them into the descriptor slot when the slot is empty. The slot
 has no reset and does not change from the submit until the core acknowledges
 it, so a write to a staging register never reaches a descriptor in transfer.
@@ -366,8 +381,9 @@ A submit:
   nothing, whatever its data, because the response is decided in the address
   phase;
 - with THRESHOLD bits 15:0 at zero is refused and sets ERROR bit 1;
-- while the descriptor slot is full is discarded and sets ERROR bit 0 (with
-  thr of zero as well, both bits are set);
+- with any search offset above 289 is refused and sets ERROR bit 4;
+- while the descriptor slot is full is discarded and sets ERROR bit 0 (a
+  submit that is also refused sets bit 0 as well as bit 1, bit 4 or both);
 - otherwise fills the slot, which shows as full in STATUS bit 0 from the next
   cycle until the core's acknowledgement has been seen and withdrawn.
 
@@ -454,6 +470,9 @@ ERROR:
    * - 3
      - DISCARDED
      - a descriptor or load value in transfer was dropped because of a core reset
+   * - 4
+     - BAD_OFFSET
+     - a submit with a search offset above 289
 
 Handshakes
 ----------

@@ -65,7 +65,8 @@ Job slots and buffers
 A window lasts 1,024 sample periods (945 us), longer than a timeslot (577 us),
 so two jobs can capture at the same time. There are two job slots. Slot s owns
 capture buffer s, replica bank s and a job record (channel, job id, start time,
-deadline, Ts, thr, min_peak, burst bits, window stamps and site flags).
+deadline, Ts, thr, min_peak, burst bits, search offsets, window stamps and site
+flags).
 
 Jobs are accepted in the order in which descriptors arrive, and every later
 step keeps that order. A descriptor is taken from the host interface when a
@@ -202,19 +203,24 @@ Correlation
 ~~~~~~~~~~~
 
 Capture samples x(n) are complex with 16-bit signed I (sin_data bits 31 to 16)
-and Q (bits 15 to 0). For each site that is not missing and each lag L from 0 to
-143::
+and Q (bits 15 to 0). Each site i has a search offset o(i) from the descriptor,
+0 to 289 samples, so that its search can be placed where that site's burst is
+expected. For each site that is not missing and each lag L from 0 to 143::
 
-   C(L) = sum over n = 0 .. 591 of  x(n + L) conj(r(n))
+   C(L) = sum over n = 0 .. 591 of  x(o(i) + n + L) conj(r(n))
    CI(L) = sum  xI rI + xQ rQ
    CQ(L) = sum  xQ rI - xI rQ
 
 The sums stay below 2^29 in magnitude (592 x 2 x 32,768 x 7), so 30-bit
 accumulators are exact, and bins are written sign-extended to 32 bits. The lanes work on a
 group of ``LANES`` consecutive lags L0 to L0 + LANES - 1. The capture samples
-x(L0) to x(L0 + 590 + LANES) are read one per cycle and broadcast to every lane,
-while the replica samples move along a delay line of one register per lane, so
-that lane k meets x(n + L0 + k) together with r(n). A full group takes 591 +
+x(o(i) + L0) to x(o(i) + L0 + 590 + LANES) are read one per cycle and broadcast
+to every lane, while the replica samples move along a delay line of one register
+per lane, so that lane k meets x(o(i) + n + L0 + k) together with r(n). A search
+reads 735 samples, so the largest offset, 289, reads the window's last sample
+(1,023). The offset changes only which samples are read, so the cycle counts
+below hold for every offset. Release 1.0 has no offsets and behaves as release 1.1 with
+every offset 0. Release 1.1 adds them by an ECO (see ECO for search offsets). A full group takes 591 +
 LANES sample cycles. The last group holds r = 144 - (G - 1) LANES real lags and
 takes 591 + r cycles. Its other lanes neither accumulate nor write, so no bin
 past 143 is written. When a lane finishes a group, its result moves to a result
@@ -279,10 +285,12 @@ Windows. w0 = max(0, Lp - 16) and w1 = min(143, Lp + 16).
 
       q = 0                              when num <= 0 or m2 <= m1
       q = min(63, floor(64 num / den))   otherwise
-      a = 64 (k - 1) + q
+      a = 64 (o(i) + k - 1) + q
 
-   a is the arrival in 1/64 sample, from 0 to 9,151. The divider takes 6 steps.
-   For k = 0 the arrival is 0 and the site is flagged at the window edge.
+   a is the arrival in 1/64 sample, counted from the first sample of the
+   window, from 0 to 27,647 (15 bits). The divider takes 6 steps. For k = 0 the
+   crossing is at the first lag of the search, the arrival is 64 o(i) and the
+   site is flagged at the window edge.
    Note that for k > 0 bin k - 1 never reaches the threshold and bin k does, so
    num and den are both positive whenever thr is not zero. The first line of q
    only guards thr = 0, which a submit never passes.
@@ -304,8 +312,9 @@ that order::
 in core_clk cycles, as the low 32 bits of the two's complement sum, with Ts the
 sample period in cycles as an unsigned fixed-point number with 16 fraction bits
 (1,246.154 cycles at 13/12 MHz is written as 81,667,938). The multiplication is
-exact and only the final sum is rounded. A pair is valid when neither site has
-a flag. An invalid pair reports D = 0.
+exact and only the final sum is rounded. a(i) - a(j) lies within plus or minus
+27,647, a 16-bit signed number, so the product needs at most 48 bits. A pair is
+valid when neither site has a flag. An invalid pair reports D = 0.
 
 Units
 -----
@@ -459,6 +468,72 @@ because the tree builder is given an ideal offset of 97 ps, the largest that it
 builds without a further tree level, and the routed SRAM branches arrive 8 to
 17 ps later than the ideal. The figures are those of the final layout
 (runs/clock_tree.rst, offset window).
+
+ECO for search offsets
+----------------------
+
+Release 1.1 adds the search offsets to the routed database of release 1.0 as a
+functional ECO. Release 1.0's RTL, testbench and scripts are not changed, and
+make still builds its database from them. The RTL and testbench change is a
+patch in eco/, which make applies to a copy under build/lmu_offset/, and the
+ECO works on release 1.0's final database by a script of plain stages.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``lmu_host``
+     - OFFSET01 and OFFSET23 staging registers (four 9-bit fields, reset by
+       hresetn), the range check in the submit, ERROR bit 4, and four 9-bit
+       offsets in the descriptor slot, which cross with the rest of the
+       descriptor
+   * - ``lmu_job_control``
+     - four offsets in each slot's job record, given to the correlator for the
+       job that it correlates and to the engine at the hand-over
+   * - ``lmu_correlator``
+     - the capture read index register takes the lag group's index plus the
+       offset of the site being read, so the adder stands ahead of the
+       register and the macro address and enable paths keep their logic
+   * - ``lmu_leading_edge``
+     - a copy of the offsets taken at the hand-over, 15-bit arrivals and
+       16-bit arrival differences
+   * - ``lmu_formatter``
+     - 15-bit arrival fields in report word 1
+
+With every offset 0 the patched block gives release 1.0's reports bit for bit.
+
+Stages
+~~~~~~
+
+1. Synthesis of the patched RTL with release 1.0's settings.
+2. Import: an equivalence run between the two synthesized netlists lists every
+   endpoint whose function differs (register data pins, output ports, macro
+   input pins and clock gate enables), and the new registers are added to it.
+   The fan-in cones of those endpoints, down to registers, ports, macro outputs
+   and clock gates, are copied from the new netlist into the database
+   (register names match). Walking back from the nets that the moved endpoints
+   left, logic cells without a load are removed. Physical cells (taps, fill,
+   decaps) have no output and are never touched.
+3. Placement: each new cell is placed at the centre of the cells that it
+   connects and legalised with every start cell fixed.
+4. Scan: new flip-flops become scan flip-flops and are stitched at the end of a
+   chain of their own clock.
+5. Clock: each new flip-flop is hung on the nearest leaf net of its own clock
+   or clock gate that clocks registers alone. A net that clocks an SRAM is
+   never used, because the SRAMs are clocked 60 to 100 ps early.
+6. Repair: setup and hold repair of the new and changed paths, start cells
+   fixed.
+7. Routing: incremental global and detailed routing, extraction and the GDS.
+
+Every stage saves its database under build/lmu_offset/, and a stage is rerun
+when its inputs' content changes. The ECO database has a sign-off
+configuration of its own (signoff/lmu_offset.toml) with release 1.0's limits,
+a frozen table that holds it to release 1.0's pins, outline, placement and
+clock tree, and the targets below.
 
 RTL freeze
 ----------

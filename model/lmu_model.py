@@ -8,6 +8,7 @@ REPLICA_WORDS = 148
 LAGS = 144
 GAIN_TAPS = 17
 GAIN_ONE = 16384
+MAX_OFFSET = 289
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 MASK32 = (1 << 32) - 1
@@ -146,8 +147,8 @@ def gains(autocorr):
 
 # correlation
 
-def correlate(x, samples):
-    """C(L) = sum of x(n + L) conj(r(n)) for L = 0 to 143, as (CI, CQ)."""
+def correlate(x, samples, offset=0):
+    """C(L) = sum of x(offset + n + L) conj(r(n)) for L = 0 to 143, as (CI, CQ)."""
     xi = [s[0] for s in x]
     xq = [s[1] for s in x]
     ri = [s[0] for s in samples]
@@ -155,8 +156,8 @@ def correlate(x, samples):
     length = len(samples)
     bins = []
     for lag in range(LAGS):
-        wi = xi[lag:lag + length]
-        wq = xq[lag:lag + length]
+        wi = xi[offset + lag:offset + lag + length]
+        wq = xq[offset + lag:offset + lag + length]
         real = sum(map(mul, wi, ri)) + sum(map(mul, wq, rq))
         imag = sum(map(mul, wq, ri)) - sum(map(mul, wi, rq))
         bins.append((real, imag))
@@ -179,8 +180,12 @@ def magnitude(value, shift):
     return real * real + imag * imag
 
 
-def leading_edge(bins, gains, shift, thr, min_peak):
-    """Peak, edge, cancellation and early passes and the interpolation of one site."""
+def leading_edge(bins, gains, shift, thr, min_peak, offset=0):
+    """Peak, edge, cancellation and early passes and the interpolation of one site.
+
+    The arrival counts from the first sample of the window, so it includes the
+    search offset.
+    """
     levels = [magnitude(value, shift) for value in bins]
 
     # peak pass
@@ -226,13 +231,13 @@ def leading_edge(bins, gains, shift, thr, min_peak):
     # interpolation
     q = 0
     if k == 0:
-        arrival = 0
+        arrival = 64 * offset
     else:
         numerator = tf - (lower << 16)
         denominator = (upper - lower) << 16
         if numerator > 0 and upper > lower:
             q = min(63, (numerator << 6) // denominator)
-        arrival = 64 * (k - 1) + q
+        arrival = 64 * (offset + k - 1) + q
 
     return {
         "a": arrival,
@@ -280,7 +285,7 @@ def report_words(job_id, load_flag, late, missing, weak, edge, arrivals, diffs):
 
     times = 0
     for site in range(SITES):
-        times |= (arrivals[site] & 0x3FFF) << (16 * site)
+        times |= (arrivals[site] & 0x7FFF) << (16 * site)
 
     words = [head, times]
     for pair in range(0, 6, 2):
@@ -458,11 +463,24 @@ def capture(desc, events, load_events=()):
 
 # job
 
+def search_offsets(desc):
+    """o(0) to o(3) of a descriptor, all 0 when it has none."""
+    offsets = list(desc.get("offsets", [0] * SITES))
+    if len(offsets) != SITES:
+        raise ValueError("a descriptor has one search offset per site, not %d" % len(offsets))
+    for site, offset in enumerate(offsets):
+        if not 0 <= offset <= MAX_OFFSET:
+            raise ValueError("a submit with search offset %d for site %d is refused (0 to %d)"
+                             % (offset, site, MAX_OFFSET))
+    return offsets
+
+
 def run_job(desc, capture_result):
     """The five report words of a job from its descriptor and its capture."""
     thr = desc["thr"] & 0xFFFF
     if thr == 0:
         raise ValueError("a submit with thr of zero is refused")
+    offsets = search_offsets(desc)
     period = desc["period"] & MASK32
 
     aborted = capture_result["aborted"]
@@ -478,8 +496,9 @@ def run_job(desc, capture_result):
         for site in range(SITES):
             if missing[site]:
                 continue
-            bins = correlate(capture_result["samples"][site], samples)
-            result = leading_edge(bins, table, site_shift(bins), thr, desc["min_peak"] & MASK32)
+            bins = correlate(capture_result["samples"][site], samples, offsets[site])
+            result = leading_edge(bins, table, site_shift(bins), thr, desc["min_peak"] & MASK32,
+                                  offsets[site])
             arrivals[site] = result["a"]
             weak[site] = result["weak"]
             edge[site] = result["edge"]

@@ -14,6 +14,9 @@ import lmu_model as model
 SIDELOBE_BURST = 0x30D558DD4E1FE501898A1D547F87A53FF428B
 AMPLITUDE = (2000, 1500)
 HIGH_THR = 62259
+# Bin Lp - 1 of a clean burst never reaches 65,535 / 65,536 of the peak, so k = Lp, and
+# q = floor(64 - m2 / (1,024 (m2 - m1))) = 63 while m1 < 0.999 m2.
+EDGE_THR = 65535
 FIXED_PERIOD = 81_667_938
 
 
@@ -147,6 +150,32 @@ def test_clamped_windows(sidelobe_replica, lag):
     # a threshold that every bin reaches runs kp into the clamp
     _, low = site_result(samples, table, place(samples, lag), 1)
     assert low["kp"] == w0
+
+
+@pytest.mark.parametrize("offset", [0, 1, 34, 289])
+def test_search_offset_moves_window_and_arrival(sidelobe_replica, offset):
+    samples, table = sidelobe_replica
+    autocorr = model.autocorrelation(samples)
+    lag = 40
+    x = place(samples, offset + lag)
+    bins = model.correlate(x, samples, offset)
+    assert bins == model.correlate(x[offset:], samples)
+    assert [bins[lag + d] for d in range(-16, 17)] == [expected_bin(autocorr, d) for d in range(-16, 17)]
+
+    result = model.leading_edge(bins, table, model.site_shift(bins), EDGE_THR, 4, offset)
+    assert (result["Lp"], result["k"], result["q"]) == (lag, lag, 63)
+    assert result["a"] == 64 * (offset + lag - 1) + 63
+    assert not result["weak"] and not result["edge"]
+
+
+@pytest.mark.parametrize("offset", [1, 289])
+def test_crossing_at_first_search_lag(sidelobe_replica, offset):
+    samples, table = sidelobe_replica
+    x = place(samples, offset)
+    bins = model.correlate(x, samples, offset)
+    result = model.leading_edge(bins, table, model.site_shift(bins), EDGE_THR, 4, offset)
+    assert (result["Lp"], result["k"], result["q"]) == (0, 0, 0)
+    assert result["a"] == 64 * offset and result["edge"]
 
 
 def test_crossing_at_bin_zero(sidelobe_replica):
@@ -319,6 +348,75 @@ def test_job_with_a_noise_site_and_an_all_zero_site():
     assert report["arrivals"][1] > 0 and report["arrivals"][2] == 0
     assert report["valid"] == [False, False, True, False, False, False]
     assert report["diffs"][2] != 0 and report["diffs"][:2] == [0, 0]
+
+
+def test_offsets_per_site():
+    desc = job(offsets=[0, 150, 200, 289])
+    lag = 40
+    positions = [offset + lag for offset in desc["offsets"]]
+    result = model.capture(desc, burst_events(desc, positions))
+    report = model.decode_report(model.run_job(desc, result))
+    assert report["arrivals"] == [report["arrivals"][0] + 64 * offset for offset in desc["offsets"]]
+    assert not any(report["weak"]) and not any(report["edge"])
+    for pair, (i, j) in enumerate(model.PAIRS):
+        fraction = (64 * (positions[i] - positions[j]) * FIXED_PERIOD + (1 << 21)) >> 22
+        assert report["diffs"][pair] == i - j + fraction
+
+    # without the offsets the later bursts fall outside the search
+    plain = model.decode_report(model.run_job(job(), result))
+    assert plain["arrivals"][0] == report["arrivals"][0]
+    assert all(abs(plain["arrivals"][site] - 64 * positions[site]) > 64 for site in (1, 2, 3))
+
+
+def test_missing_site_ignores_its_offset():
+    desc = job(offsets=[0, 0, 0, 289])
+    events = [event for event in burst_events(desc, [20, 30, 40, 289]) if event[1] != 3]
+    report = model.decode_report(model.run_job(desc, model.capture(desc, events)))
+    assert report["missing"] == [False, False, False, True]
+    assert report["arrivals"][3] == 0
+    assert not report["weak"][3] and not report["edge"][3]
+    assert report["valid"] == [True, True, False, True, False, False]
+
+
+def test_offsets_worked_by_hand():
+    # site 0: burst at sample 300 with offset 250, so Lp = k = 50 and q = 63 (EDGE_THR)
+    # a(0) = 64 (250 + 50 - 1) + 63 = 19,199
+    # a(1) = 64 (0 + 20 - 1) + 63 = 1,279 and a(2) = 64 (100 + 100 - 1) + 63 = 12,799
+    # site 3: burst at lag 0 of offset 289, so k = 0, a(3) = 64 x 289 = 18,496 and edge
+    # D(0,1) = (1000 - 1001) + (17,920 x 81,667,938 + 2^21) >>> 22 = -1 + 348,923
+    # D(0,2) = (1000 - 1002) + (6,400 x 81,667,938 + 2^21) >>> 22 = -2 + 124,615
+    # D(1,2) = (1001 - 1002) + (-11,520 x 81,667,938 + 2^21) >>> 22 = -1 - 224,308
+    desc = job(thr=EDGE_THR, offsets=[250, 0, 100, 289])
+    result = model.capture(desc, burst_events(desc, [300, 20, 200, 289]))
+    report = model.decode_report(model.run_job(desc, result))
+    assert report["arrivals"] == [19199, 1279, 12799, 18496]
+    assert report["edge"] == [False, False, False, True] and not any(report["weak"])
+    assert report["valid"] == [True, True, False, True, False, False]
+    assert report["diffs"] == [348922, 124613, 0, -224309, 0, 0]
+
+
+def test_largest_arrival_fills_fifteen_bits():
+    # burst at sample 432 with offset 289 ends on sample 1,023 and gives k = 143
+    desc = job(thr=EDGE_THR, offsets=[289, 0, 0, 0])
+    words = model.run_job(desc, model.capture(desc, burst_events(desc, [432, 20, 20, 20])))
+    report = model.decode_report(words)
+    assert report["arrivals"] == [27647, 1279, 1279, 1279]
+    assert words[1] & 0xFFFF == 0x6BFF
+    assert report["diffs"][0] == (((27647 - 1279) * FIXED_PERIOD + (1 << 21)) >> 22) - 1
+
+    words = model.report_words(1, False, [False] * 4, [False] * 4, [False] * 4, [False] * 4,
+                               [27647, 16384, 0, 1], [(0, False)] * 6)
+    assert words[1] == 27647 | 16384 << 16 | 1 << 48
+    assert model.decode_report(words)["arrivals"] == [27647, 16384, 0, 1]
+
+
+@pytest.mark.parametrize("offset", [290, -1])
+def test_offset_out_of_range_is_refused(offset):
+    desc = job(offsets=[0, 0, offset, 0])
+    result = model.capture(desc, burst_events(desc, [20, 20, 20, 20]))
+    with pytest.raises(ValueError, match="search offset"):
+        model.run_job(desc, result)
+    model.run_job(job(offsets=[0, 0, 289, 0]), result)
 
 
 # capture and timebase
