@@ -25,10 +25,11 @@ simulate = $(SIMULATOR) sim --top $(1) -nospecify --threads $(CHECK_THREADS) $(2
 
 # scan shift through every chain of the routed netlist
 SCAN_NETLIST := $(BUILD)/route.v
+SCAN_BENCH ?= tests/scan_shift_tb.sv
 
-scan-shift: $(SCAN_NETLIST) tests/scan_shift_tb.sv $(SIM_MODELS)
+scan-shift: $(SCAN_NETLIST) $(SCAN_BENCH) $(SIM_MODELS)
 	@mkdir -p $(CHECKS)
-	$(call simulate,scan_shift_tb,$(SIM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv \
+	$(call simulate,scan_shift_tb,$(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH) \
 		+chains=$(BUILD)/reports/scan_chains.txt,$(CHECKS)/scan_shift.log); \
 	status=$$?; \
 	sed -n '/^chain/,$$p' $(CHECKS)/scan_shift.log; \
@@ -40,7 +41,9 @@ xprop_sources_rtl := -I $(RTL_INCLUDE) $(RTL_FILES)
 xprop_sources_synth := $(NETLIST)
 xprop_sources_route := $(BUILD)/route.v
 
-xprop: tests/xprop_tb.sv $(SIM_MODELS) $(RTL_FILES) $(NETLIST) $(BUILD)/route.v
+XPROP_BENCH ?= tests/xprop_tb.sv
+
+xprop: $(XPROP_BENCH) $(SIM_MODELS) $(RTL_FILES) $(NETLIST) $(BUILD)/route.v
 	@mkdir -p $(CHECKS)
 	@failed=""; \
 	for design in $(XPROP_DESIGNS); do \
@@ -49,7 +52,7 @@ xprop: tests/xprop_tb.sv $(SIM_MODELS) $(RTL_FILES) $(NETLIST) $(BUILD)/route.v
 			synth) sources="$(xprop_sources_synth)" ;; \
 			route) sources="$(xprop_sources_route)" ;; \
 		esac; \
-		$(call simulate,xprop_tb,$(SIM_MODELS) $$sources tests/xprop_tb.sv,$(CHECKS)/xprop_$$design.log) \
+		$(call simulate,xprop_tb,$(SIM_MODELS) $$sources $(XPROP_BENCH) +chains=$(BUILD)/reports/scan_chains.txt,$(CHECKS)/xprop_$$design.log) \
 			&& echo "xprop $$design: pass" \
 			|| { echo "xprop $$design: FAIL ($(CHECKS)/xprop_$$design.log)"; failed="$$failed $$design"; }; \
 		grep -h 'core_clk cycles' $(CHECKS)/xprop_$$design.log; \
