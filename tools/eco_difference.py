@@ -1,22 +1,30 @@
 #!/usr/bin/env python3
-"""The compare points that differ, from the equivalence checker's JSON report, one per line.
+"""The compare points that differ, from the equivalence checker's report and log, one per line.
 
-usage: eco_difference.py REPORT.json EXIT_CODE OUT.txt
+The checker stops once it has found differences and leaves the other points unproved, so the list is not
+complete: the caller checks again until the pair is equivalent. An equivalent pair gives an empty list. Any
+other outcome fails.
+
+usage: eco_difference.py REPORT.json LOG EXIT_CODE OUT.txt
 """
 import json
+import re
 import sys
 
-report_path, exit_code, out_path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+report_path, log_path, exit_code, out_path = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 report = json.load(open(report_path))
-comparison = report["comparison"]
 if exit_code == 0 and report["verdict"] == "EQUIVALENT":
     points = []
 elif exit_code == 1 and report["verdict"] == "NOT-EQUIVALENT":
-    if comparison["differences_truncated"]:
-        raise SystemExit("the checker cut its list of differences short")
-    if report["diagnosis"]["undecided"]:
-        raise SystemExit(f"{report['diagnosis']['undecided']} compare points were left undecided")
-    points = sorted({difference["candidate"] for difference in comparison["differences"]})
+    points = set()
+    for line in open(log_path):
+        match = re.search(r"Found difference for PO: (\S+) \(index (\d+)\)", line)
+        if match:
+            points.add(match.group(1))
+    points |= {difference["candidate"] for difference in report["comparison"]["differences"]}
+    if not points:
+        raise SystemExit("the checker found a difference but names no point")
+    points = sorted(points)
 else:
     raise SystemExit(f"no answer from the checker: exit {exit_code}, verdict {report['verdict']}")
 with open(out_path, "w") as out:
