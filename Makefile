@@ -140,7 +140,11 @@ $(FINAL)/$(TOP).gds: $(BUILD)/eco.odb scripts/def_to_gds.py
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=
 signoff:
-	scripts/signoff.sh $(SIGNOFF_FLAGS)
+	scripts/signoff.sh lmu_offset $(SIGNOFF_FLAGS)
+
+# release 1.0's whole sign-off on its own database
+signoff-release-1.0:
+	scripts/signoff.sh lmu $(SIGNOFF_FLAGS)
 
 # hold-buffer share of the final netlist
 hold-share: $(FINAL)/$(TOP).gds
@@ -191,7 +195,9 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: gds signoff signoff-release-1.0 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
+include tools/eco.mk
+include eco/offset.mk

@@ -220,7 +220,8 @@ order in which their descriptors were accepted.
      - site i weak
    * - 0
      - 19 + 4i
-     - site i at the window edge
+     - site i at the window edge: the crossing is at the first lag of the
+       site's search, which starts at its offset
    * - 0
      - 37:32
      - pair valid, bit 32 + p for pair p: (0,1), (0,2), (0,3), (1,2), (1,3), (2,3)
@@ -255,7 +256,9 @@ listed read as 0 and ignore writes, and a write to a read-only register
 completes with OKAY and changes nothing. From the first hclk edge with hresetn
 low until it rises, hreadyout is 1 and hresp is 0.
 
-A read in the cycle after a write to the same register returns the new value.
+A read in the cycle after a write to the same register returns the new value,
+and a submit in the cycle after a write to a staging register takes the new
+value.
 
 OFFSET01, OFFSET23 and ERROR bit 4 exist from release 1.1 on. In release 1.0
 their addresses are not listed, so a transfer to them gets an ERROR response,

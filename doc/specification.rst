@@ -490,50 +490,98 @@ RTL change
      - OFFSET01 and OFFSET23 staging registers (four 9-bit fields, reset by
        hresetn), the range check in the submit, ERROR bit 4, and four 9-bit
        offsets in the descriptor slot, which cross with the rest of the
-       descriptor
+       descriptor. The slot loads as in release 1.0, on a submit to an empty
+       slot with a non-zero thr, so a submit refused for its offsets loads the
+       slot but raises no request, and the old slot registers keep their logic
    * - ``lmu_job_control``
      - four offsets in each slot's job record, given to the correlator for the
        job that it correlates and to the engine at the hand-over
    * - ``lmu_correlator``
-     - the capture read index register takes the lag group's index plus the
-       offset of the site being read, so the adder stands ahead of the
+     - the offset of the site being read is loaded into a register of its own
+       with the site, and the capture read index register takes the lag
+       group's index plus that offset, so the adder stands ahead of the
        register and the macro address and enable paths keep their logic
    * - ``lmu_leading_edge``
      - a copy of the offsets taken at the hand-over, 15-bit arrivals and
-       16-bit arrival differences
+       16-bit arrival differences. Bit 14 of each arrival is a register of its
+       own, so the 14 bits of release 1.0 keep their register names
    * - ``lmu_formatter``
-     - 15-bit arrival fields in report word 1
+     - 15-bit arrival fields in report word 1, with bit 14 of each field above
+       the FIFO entry's other bits, which keep their places
 
 With every offset 0 the patched block gives release 1.0's reports bit for bit.
+The patch adds 203 registers (73 on hclk, 130 on core_clk, 41 of these behind
+the engine's clock gate). Where the function allows, it keeps release 1.0's
+register names and enables, because every register whose logic changes takes
+its whole fan-in cone into the ECO.
 
 Stages
 ~~~~~~
 
 1. Synthesis of the patched RTL with release 1.0's settings.
-2. Import: an equivalence run between the two synthesized netlists lists every
-   endpoint whose function differs (register data pins, output ports, macro
-   input pins and clock gate enables), and the new registers are added to it.
+2. Import: a random simulation of the two synthesized netlists (4,096
+   vectors) lists every endpoint whose function differs (register data pins,
+   output ports, macro input pins and clock gate enables), with the endpoints
+   that read a new register and those of the new registers.
    The fan-in cones of those endpoints, down to registers, ports, macro outputs
    and clock gates, are copied from the new netlist into the database
    (register names match). Walking back from the nets that the moved endpoints
    left, logic cells without a load are removed. Physical cells (taps, fill,
-   decaps) have no output and are never touched.
+   decaps) have no output and are never touched. An equivalence run then
+   compares the imported netlist with the patched one, register by register
+   with scan held off. A point that still differs joins the list and the
+   import starts again from release 1.0's database, until the run proves the
+   two equal.
 3. Placement: each new cell is placed at the centre of the cells that it
    connects and legalised with every start cell fixed.
-4. Scan: new flip-flops become scan flip-flops and are stitched at the end of a
-   chain of their own clock.
+4. Scan: new flip-flops become scan flip-flops and join a chain of their own
+   clock next to the nearest chained flop, each link through a buffer of its
+   own, so that hold repair can pad the link without touching a start net.
 5. Clock: each new flip-flop is hung on the nearest leaf net of its own clock
-   or clock gate that clocks registers alone. A net that clocks an SRAM is
-   never used, because the SRAMs are clocked 60 to 100 ps early.
+   or clock gate that clocks registers alone, three new sinks a leaf at most.
+   A net that clocks an SRAM is never used, because the SRAMs are clocked 60
+   to 100 ps early.
 6. Repair: setup and hold repair of the new and changed paths, start cells
-   fixed.
-7. Routing: incremental global and detailed routing, extraction and the GDS.
+   fixed, to margins of 20 ps (setup) and 15 ps (hold) on placement estimates.
+7. Routing: incremental global and detailed routing of the changed nets, fill,
+   then release 1.0's own ECO stage for any miss left after extraction, and
+   the GDS.
 
 Every stage saves its database under build/lmu_offset/, and a stage is rerun
 when its inputs' content changes. The ECO database has a sign-off
 configuration of its own (signoff/lmu_offset.toml) with release 1.0's limits,
 a frozen table that holds it to release 1.0's pins, outline, placement and
 clock tree, and the targets below.
+
+Targets
+~~~~~~~
+
+The ECO's own targets are twice the estimates that the import's plan gives from
+the synthesis difference: 1,756 cone cells and 203 new registers, each new
+flip-flop with two scan link buffers, 251 old cells that only the changed
+endpoints read, and 1,613 existing nets that get a new pin. Every new cell
+drives a net of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - ceiling
+   * - cells added
+     - 2,365
+     - 4,730
+   * - cells removed
+     - 251
+     - 502
+   * - nets rerouted
+     - 3,978
+     - 7,956
+
+Every limit of release 1.0 holds on the ECO database as well: setup and hold in
+both modes at SS and FF, static drop, routing layers, die area, the hold-buffer
+and SLVT shares, the clock tree's insertion, skew and SRAM offset window, and a
+committed skew table equal to the database's (doc/skew_table_offset.rst).
 
 RTL freeze
 ----------

@@ -42,6 +42,15 @@ step early make early
 step handoff make handoff
 step rebuilt signoff run signoff/lmu.toml --only rebuilt --out build/signoff-rebuilt
 
+# release 1.1: the patched copy's function, then the ECO on release 1.0's database and its checks
+step offset-source make offset-source
+step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-offset-function -j 8
+step offset-flow make offset
+step offset-frozen make offset-frozen-check
+step offset-routed make offset-check-routed
+step offset-slack make offset-check-slack
+
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
 fi

@@ -1,10 +1,20 @@
 #!/usr/bin/env bash
-# The whole sign-off of the final layout, then the project's own scripts on the same database.
-# Arguments are passed to the sign-off command (--record, --release). Prints one line per step; exit 1 if any fails.
+# The whole sign-off of a design's final layout, then the project's own scripts on the same database.
+# The first argument names the configuration: lmu_offset (release 1.1, the ECO on release 1.0's database) or lmu
+# (release 1.0). Further arguments are passed to the sign-off command (--record, --release). Prints one line per
+# step; exit 1 if any fails.
 set -u
 cd "$(dirname "$0")/.."
 
-logs=build/lmu/logs/signoff
+design=${1:-lmu_offset}
+shift || true
+case $design in
+  lmu) build=build/lmu; prefix="" ;;
+  lmu_offset) build=build/lmu_offset; prefix="offset-" ;;
+  *) echo "signoff: unknown configuration $design"; exit 1 ;;
+esac
+
+logs=$build/logs/signoff
 mkdir -p "$logs"
 failed=""
 
@@ -33,33 +43,48 @@ summary() {
     clock-report) grep -E '^(clock plan|pass skew_table|FAIL)' "$2" | tr '\n' ' ' ;;
     floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
     slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
-    layout) echo "routed: $(head -1 build/lmu/reports/route.txt); ECO: $(tail -1 build/lmu/reports/eco.txt)" ;;
-    views) echo "LEF and Liberty of the final database in build/lmu/handoff" ;;
+    layout)
+      if [ "$design" = lmu ]; then
+        echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)"
+      else
+        echo "$(cat $build/reports/eco_rounds.txt); ECO: $(tail -1 $build/reports/eco.txt)"
+      fi ;;
+    frozen-table) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
+    views) echo "LEF and Liberty of the final database in $build/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
     *) tail -1 "$2" ;;
   esac
 }
 
-# layout to GDS, the ECO stage included
-step layout make gds
+# layout to GDS, the ECO stages included
+if [ "$design" = lmu ]; then
+  step layout make gds
+else
+  step layout make offset
+fi
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
   exit 1
 fi
 
-# the abstracts that sign-off's rebuilt check compares with views/
-step views make build/lmu/handoff/lmu.lef build/lmu/handoff/lmu_ss.lib build/lmu/handoff/lmu_ff.lib
+# the abstracts that sign-off's rebuilt check compares with the committed ones
+if [ "$design" = lmu ]; then
+  step views make build/lmu/handoff/lmu.lef build/lmu/handoff/lmu_ss.lib build/lmu/handoff/lmu_ff.lib
+else
+  step frozen-table make offset-frozen-check
+  step views make offset-abstracts
+fi
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
-step signoff bash -c 'signoff run signoff/lmu.toml -j 8 "$@" && grep -q "^SIGNOFF PASS" '"$logs"'/signoff.log' _ "$@"
-step routed make check-routed
-step slack make check-slack
-step clock-report make clock-report
-step hold-share make hold-share
-step floorplan make check-floorplan
-step scan-shift make scan-shift
-step xprop make xprop
-step equivalence make equivalence
+step signoff bash -c 'signoff run signoff/'"$design"'.toml -j 8 "$@" && grep -q "^SIGNOFF PASS" '"$logs"'/signoff.log' _ "$@"
+step routed make ${prefix}check-routed
+step slack make ${prefix}check-slack
+step clock-report make ${prefix}clock-report
+step hold-share make ${prefix}hold-share
+step floorplan make ${prefix}check-floorplan
+step scan-shift make ${prefix}scan-shift
+step xprop make ${prefix}xprop
+step equivalence make ${prefix}equivalence
 
 if [ -n "$failed" ]; then
   echo "signoff: FAIL ($failed )"
