@@ -79,6 +79,9 @@ $(NETLIST): $(BUILD)/synth.sum
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(BUILD)/synth $(call run_synthesis,$(BUILD)/synth/synth.log)
 	mv $@.new $@
 
+# Release 1.1's build folder gets its database from the ECO stages (eco/offset.mk), never from these rules, also
+# in the sub-makes that run release 1.0's checks on it.
+ifneq ($(BUILD),build/$(TOP)_offset)
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(NETLIST)
@@ -105,6 +108,8 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/eco.sum $(BUILD)/route.odb
 	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log)
 
+endif
+
 # checks and pictures
 check-floorplan: $(BUILD)/place.odb
 	STAGE=floorplan $(call run_report,scripts/check_floorplan.tcl,$(BUILD)/reports/check_floorplan.txt); \
@@ -130,12 +135,14 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(FINAL)/$(TOP).gds
+ifneq ($(BUILD),build/$(TOP)_offset)
 $(FINAL)/$(TOP).gds: $(BUILD)/eco.odb scripts/def_to_gds.py
 	@mkdir -p $(FINAL)
 	cp $(BUILD)/eco.def $(FINAL)/$(TOP).def
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" GDS_FILES="$(CELL_GDS)" \
 	$(PYTHON) scripts/def_to_gds.py $(FINAL)/$(TOP).def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt
 	mv $@.new $@
+endif
 
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=

@@ -10,12 +10,12 @@ OFFSET_PATCH := eco/offset.patch
 OFFSET_PLAN := $(OFFSET)/plan
 RELEASE_DB := build/$(TOP)/eco.odb
 
-# the same targets as release 1.0's, on the ECO's database; -o keeps make from building it by release 1.0's rules
+# the same targets as release 1.0's, on the ECO's database, which release 1.0's rules leave alone there; what
+# derives from the ECO's database is removed whenever the database is rebuilt
 OFFSET_VARIABLES := BUILD=$(OFFSET) DESIGN=$(OFFSET_DESIGN) RTL_INCLUDE=$(OFFSET_SOURCE)/rtl \
 	SKEW_TABLE=doc/skew_table_offset.rst XPROP_BENCH=$(OFFSET_SOURCE)/tests/xprop_tb.sv \
 	SCAN_BENCH=$(OFFSET_SOURCE)/tests/scan_shift_tb.sv
-OFFSET_KEEP := $(foreach file,synth/lmu.v synth.sum eco.odb eco.sum final/lmu.gds eco_scan.odb,-o $(OFFSET)/$(file))
-offset_make = $(MAKE) --no-print-directory $(OFFSET_VARIABLES) $(OFFSET_KEEP)
+offset_make = $(MAKE) --no-print-directory $(OFFSET_VARIABLES)
 
 OFFSET_SOURCE_INPUTS := $(RTL_FILES) tb/lmu_tb.sv tests/gen_cases.py tests/xprop_tb.sv tests/scan_shift_tb.sv \
 	$(wildcard tests/models/*.sv) $(wildcard model/*.py) design.json $(OFFSET_PATCH)
@@ -33,6 +33,7 @@ ECO_FINAL_INPUTS := $(OFFSET)/route.sum flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 # a stage that fails leaves no database behind for the next call to take as built
 .DELETE_ON_ERROR:
 offset:
+	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory offset-source
 	$(MAKE) --no-print-directory BUILD=$(OFFSET) DESIGN=$(OFFSET_DESIGN) RTL_INCLUDE=$(OFFSET_SOURCE)/rtl synth
 	$(MAKE) --no-print-directory offset-layout
@@ -115,7 +116,8 @@ $(OFFSET)/route.odb: $(OFFSET)/route.sum $(OFFSET)/eco_repair.odb
 
 # the last timing misses, by release 1.0's ECO stage; what was derived from the old database goes with it
 $(OFFSET)/eco.odb: $(OFFSET)/eco.sum $(OFFSET)/route.odb
-	rm -f $(OFFSET)/route.v $(OFFSET)/route_functional.v $(OFFSET)/reports/clock_*.tsv
+	rm -rf $(OFFSET)/route.v $(OFFSET)/route_functional.v $(OFFSET)/reports/clock_*.tsv $(OFFSET)/handoff \
+		$(OFFSET)/checks
 	$(call offset_layout,flow/eco.tcl)
 
 $(OFFSET)/final/$(TOP).gds: $(OFFSET)/eco.odb scripts/def_to_gds.py
