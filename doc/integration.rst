@@ -15,6 +15,114 @@ built and checked it (runs/closure.rst), whose figures release 1.0 repeated.
 Each section keeps the figures taken from the layout's reports in one place, at
 its end, with the report that gives each of them.
 
+Release 1.1
+-----------
+
+Release 1.1 is the block to integrate. It adds a search offset for each site
+(interface specification, registers OFFSET01 and OFFSET23, ERROR bit 4, and
+15-bit arrivals in report word 1) as a functional ECO on release 1.0's final
+layout. The ECO keeps release 1.0's pins and their order, the outline, the
+place of every cell it did not remove, and the clock tree with its SRAM
+schedule, as sign-off's frozen check shows (runs/eco_offset.rst). Sections
+below give release 1.0's figures where release 1.1 keeps them, and this section
+gives those that changed. The figures are those of the ECO database of build
+stamp 960feaffb3d0 (runs/release_1.1.rst).
+
+Its views are built by ``make offset-handoff`` into build/lmu_offset/handoff/
+and its LEF and Liberty are committed in views/lmu_offset/. The LEF abstract
+differs from release 1.0's only in the obstructions that the new wires add,
+since the pins are the same.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - registers
+   * - ``lmu_host`` (staging, descriptor slot, ERROR bit 4)
+     - hclk
+     - 73
+   * - ``lmu_job_control`` (two job records)
+     - core_clk
+     - 72
+   * - ``lmu_correlator`` (read offset)
+     - core_clk
+     - 9
+   * - ``lmu_formatter`` (arrival bit 14 in the FIFO)
+     - core_clk
+     - 8
+   * - ``lmu_leading_edge`` (offsets, arrival bit 14, difference bit 15)
+     - core_clk behind the engine's clock gate
+     - 41
+
+Scan chains of release 1.1, from the ECO's chain report
+(build/lmu_offset/reports/scan_chains.txt): the new flops joined chains of
+their own clock next to their nearest chained flop, so chains 8, 9, 10, 11, 13
+and 15 grew. A chain of odd length returns the complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 3, 6, 12
+     - core_clk
+     - 777
+   * - 1, 2, 4, 5, 7, 14
+     - core_clk
+     - 778
+   * - 8, 9, 10, 11, 13
+     - core_clk
+     - 784, 780, 851, 814, 790
+   * - 15
+     - hclk
+     - 1,075
+
+A shift of 1,075 cycles fills every chain. Other figures of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - worst setup slack, sign-off, SS
+     - +24.4 ps
+     - +28.3 ps
+   * - worst hold slack, sign-off, FF
+     - +5.6 ps
+     - +6.7 ps
+   * - core_clk register mean at SS, every register / port registers
+     - 297.6 ps / 301.1 ps (sign-off's figure)
+     - 296.4 ps / 300.0 ps
+   * - core_clk register spread at SS
+     - 24.9 ps
+     - 17.5 ps
+   * - SRAM offsets at SS
+     - 81.0 to 90.8 ps early
+     - 80.4 to 89.5 ps early
+   * - hold buffers
+     - 2.77% of standard-cell area
+     - 2.84%
+   * - placed cells, standard-cell area
+     - 76,413, 11,382.6 um2
+     - 74,282 routed, 11,150.0 um2
+   * - power at SS on the workload run, estimate
+     - 264.6 mW, of which 229.2 mW SRAMs and 35.4 mW standard cells
+     - 264.2 mW
+   * - static drop at SS, estimate
+     - 14.5 mV, 2.30%
+     - 14.5 mV, 2.30%
+
+Power and static drop rest on the SRAMs' abstract models. The sign-off command
+adds the specification's 1.5 mW for each 256x32 macro and 2.5 mW for each
+256x64 macro (71 mW in all) to what the macros' Liberty views give, every macro
+counted as active, so the SRAM share is an allocation and both figures are
+estimates. A neighbour's tree must match the port registers' mean of release
+1.1 (301.1 ps at SS), and the hold margin that the block leaves at the top is
+5.6 ps against the 4 to 6 ps by which flat timing at a top reads worse.
+
 Placement
 ---------
 

@@ -25,6 +25,10 @@ signoff_final.rst      whole sign-off   +16.6      0           +6.8      none   
 route_checks.rst       routed, ECO      +22.5      0           +7.0      none        0      11,150
 closure.rst            whole sign-off   +28.3      0           +6.7      none        0      11,150
 release_1.0.rst        whole sign-off   +28.3      0           +6.7      none        0      11,150
+eco_offset.rst         ECO, first patch +6.5       0           -3.8      none        4,476
+eco_offset.rst         ECO, routed      +18.9      0           +6.1      none        0      11,383
+eco_offset.rst         whole sign-off   +24.4      0           +5.6      none        0      11,383
+release_1.1.rst        whole sign-off   +24.4      0           +5.6      none        0      11,383
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -32,7 +36,10 @@ Rows up to the first routing use 24 lanes. The two rows before the last three ar
 command's whole run. The last three rows are the final layout (build stamp f1ef89ebc3cc), routed with the
 constraints read again after extraction: the flow's own report, and the closure run of ``make signoff`` from a
 fresh clone, and the release run of release 1.0 (commit 1e29e7d). drc_seeds.rst records three further DRC draws on
-its GDS. ``floorplan_check.rst`` and ``early.rst`` record the floorplan check on a damaged layout and the early
+its GDS. The last four rows are release 1.1, the ECO for search offsets on that database: the first patch, whose
+router left 4,476 violations in the host's corner, the final ECO stages' own report, the whole sign-off run with
+``--record`` in the working copy, and the release run from a fresh clone. ``floorplan_check.rst`` and
+``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
 
 Cell counts at 29 lanes

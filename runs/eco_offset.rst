@@ -4,9 +4,10 @@ ECO for search offsets
 The ECO adds a search offset for each site (specification, ECO for search offsets) to the final database of
 release 1.0 (build stamp f1ef89ebc3cc). ``make offset`` builds release 1.0 by its own rules, applies
 eco/offset.patch to a copy of the RTL and testbench under build/lmu_offset/src, synthesizes the copy with
-release 1.0's settings and runs the ECO stages in eco/. The figures below are those of the ECO database of build
-stamp 9833c04e1b14 in the working copy, from ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 30 checks, and
-every own script passing); runs/release_1.1.rst repeats them from a fresh clone.
+release 1.0's settings and runs the ECO stages in eco/. The figures below are those of the ECO database in the
+working copy, from ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 30 checks, and every own script
+passing) at build stamp 9833c04e1b14. A later change to the ECO's make include moved the stamp to 960feaffb3d0 with
+a byte-identical routed DEF; runs/release_1.1.rst repeats the figures from a fresh clone.
 
 What the patch changed
 ----------------------
@@ -89,3 +90,11 @@ What failed on the way
   10) then cost 13 ps of setup on ``pair_stamp``; setup repair to a 20 ps margin won it back (+22.1 ps).
 * New cones read ports before their input buffers, which sign-off's electrical check failed on 37 ports
   (port_buffers). The import takes a port's net past its buffer and hold padding.
+* The first release run from a fresh clone failed: the frozen table's start, release 1.0's final DEF, is built by
+  ``make gds`` and ``make offset`` did not ask for it, and the committed Liberty views were stale. The checks on
+  the ECO database ran release 1.0's targets with ``make -o`` on the ECO's database, which keeps make from
+  rebuilding it, but ``-o`` does not reach the sub-makes of the hand-off targets: one of them rebuilt the ECO's
+  folder by release 1.0's stage rules, and the views, built by the earlier abstracts target, were never renewed
+  after the last layout change. Release 1.0's stage rules now do not exist for the ECO's folder at all,
+  ``make offset`` builds release 1.0's GDS first, and everything derived from the ECO's database is removed when
+  it is rebuilt.
