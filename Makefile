@@ -208,3 +208,4 @@ include tools/checks.mk
 include handoff.mk
 include tools/eco.mk
 include eco/offset.mk
+include eco/targets.mk

@@ -92,7 +92,7 @@ $(HANDOFF_CHECKS)/models.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHEC
 	$(call readback,$(PYTHON) scripts/check_views.py compare $(HANDOFF) $(HANDOFF_CORNERS),models)
 
 # every view, the skew table of this database and the readbacks
-handoff: $(HANDOFF_VIEWS) $(READBACKS)
+handoff-database: $(HANDOFF_VIEWS) $(READBACKS)
 	@status=0; \
 	report=$$($(MAKE) --no-print-directory clock-report 2>&1) || status=1; \
 	echo "$$report" | grep -E '^(pass|FAIL) '; \
@@ -103,8 +103,8 @@ handoff: $(HANDOFF_VIEWS) $(READBACKS)
 	exit $$status
 
 # the committed abstracts from a passing hand-off
-views: handoff
+views-database: handoff-database
 	@mkdir -p $(VIEW_DIR)
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(VIEW_DIR)/
 
-.PHONY: handoff views
+.PHONY: handoff-database views-database

@@ -26,7 +26,7 @@ place of every cell it did not remove, and the clock tree with its SRAM
 schedule, as sign-off's frozen check shows (runs/eco_offset.rst). Sections
 below give release 1.0's figures where release 1.1 keeps them, and this section
 gives those that changed. The figures are those of the ECO database of build
-stamp 960feaffb3d0 (runs/release_1.1.rst).
+stamp b0fe72bdb92f (runs/release_1.1.rst).
 
 Its views are built by ``make offset-handoff`` into build/lmu_offset/handoff/
 and its LEF and Liberty are committed in views/lmu_offset/. The LEF abstract

@@ -6,7 +6,7 @@ release 1.0 (build stamp f1ef89ebc3cc). ``make offset`` builds release 1.0 by it
 eco/offset.patch to a copy of the RTL and testbench under build/lmu_offset/src, synthesizes the copy with
 release 1.0's settings and runs the ECO stages in eco/. The figures below are those of the ECO database in the
 working copy, from ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 30 checks, and every own script
-passing) at build stamp 9833c04e1b14. A later change to the ECO's make include moved the stamp to 960feaffb3d0 with
+passing) at build stamp 9833c04e1b14. A later change to the ECO's make include moved the stamp to b0fe72bdb92f with
 a byte-identical routed DEF; runs/release_1.1.rst repeats the figures from a fresh clone.
 
 What the patch changed

@@ -38,8 +38,8 @@ step hold make hold-share
 step floorplan make check-floorplan
 step early make early
 
-# hand-off views read back, and the committed abstracts against the rebuilt ones
-step handoff make handoff
+# release 1.0's hand-off views read back, and its committed abstracts against the rebuilt ones
+step handoff make handoff-release-1.0
 step rebuilt signoff run signoff/lmu.toml --only rebuilt --out build/signoff-rebuilt
 
 # release 1.1: the patched copy's function, then the ECO on release 1.0's database and its checks
@@ -50,6 +50,8 @@ step offset-flow make offset
 step offset-frozen make offset-frozen-check
 step offset-routed make offset-check-routed
 step offset-slack make offset-check-slack
+step offset-handoff make handoff
+step offset-rebuilt signoff run signoff/lmu_offset.toml --only rebuilt --out build/signoff-offset-rebuilt
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
