@@ -38,7 +38,7 @@ constraints read again after extraction: the flow's own report, and the closure 
 fresh clone, and the release run of release 1.0 (commit 1e29e7d). drc_seeds.rst records three further DRC draws on
 its GDS. The last four rows are release 1.1, the ECO for search offsets on that database: the first patch, whose
 router left 4,476 violations in the host's corner, the final ECO stages' own report, the whole sign-off run with
-``--record`` in the working copy, and the release run from a fresh clone. ``floorplan_check.rst`` and
+``--record`` in the working copy, and the release run of commit e951d14 from a fresh clone (runs/release_1.1.rst). ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
 
