@@ -65,3 +65,7 @@ The lock check reads as not applicable in a clone outside the working folder; it
 run with ``--record`` (runs/eco_offset.rst), which gave the same figures. The DRC deck ran on the run's draw of 100
 windows only. CI passed in a fresh clone of the same commit with an empty HOME: ``ci: 22 passed, 0 failed`` in
 16 minutes 55 seconds.
+
+Release 1.0's own sign-off stays runnable: ``make signoff-release-1.0`` in the working copy at commit 62f0679, on
+release 1.0's database (build stamp f1ef89ebc3cc), ended ``SIGNOFF PASS lmu: 30 passed; not applicable: frozen,
+antenna, levels, faults`` and every own script passed (scan shift 1,130 cycles, four-state run, equivalence).
