@@ -596,3 +596,158 @@ The plan estimated about 85,000 placed cells. At 29 lanes the block has about
 70,000 placed cells and 74,000 routed (runs/lanes.rst and the final sign-off
 run in runs/). The estimate was not reached by any accepted lane count, and
 nothing was added to reach it.
+
+1.5 GHz grade
+-------------
+
+lmu_1500 is release 1.1's function with core_clk at 666.6 ps (1.5 GHz), so that a
+site's correlation takes 10% less time. It is a new implementation from RTL:
+synthesis at the new period, its own floorplan and outline, placement, clock tree,
+routing and sign-off configuration (signoff/lmu_1500.toml, with the grade's
+limits). Its sources are release 1.1's patched copy with the grade's RTL patch
+(grade/lmu_1500.patch) applied on top, in build/lmu_1500/src. Function, ports,
+registers, hclk, scan_clk and every other target are those of release 1.1.
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS a register-to-register stage of 666.6 ps loses 22 ps to the setup
+uncertainty, about 60 ps to the launching flop's clock-to-output, 15 ps to setup
+and about 30 ps to the 5% derates on a 600 ps path, which leaves about 540 ps of
+logic and wire. The trial (runs/grade_1500.rst, trial) lost up to 15 ps from
+placement to routing on each class, and hold repair at the grade's floor adds
+delay on short paths that share cells with long ones. A stage is therefore
+planned to show at least 30 ps at placement and 15 ps after routing in the flow's
+reading, with SLVT at most 12% of the routed cells. Sizing and SLVT close the
+last picoseconds of a class that meets this plan, never a class that misses it.
+
+Classes
+~~~~~~~
+
+The trial's worst path of each class at SS, placed and routed, and the grade's
+fix. Latency is in core_clk cycles as the rest of the block sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial (ps)
+     - fix
+     - latency
+   * - lane multiply-accumulate
+     - +21.1 / +7.1
+     - Each 30-bit accumulator is split into a 15-bit lower and a 15-bit upper
+       half, with the lower half's carry held in a register and added into the
+       upper half in the next cycle. The loop then holds a 15-bit carry chain.
+       The lane's sum output adds the held carry to the upper half, so the sum
+       is exact in the cycle that done is set
+     - unchanged
+   * - leading-edge magnitude and partial products
+     - +22.0 / +11.2
+     - The magnitude pipeline takes one more stage: the 9 by 9 partial squares
+       are registered ahead of their sum, and the sum of the squares gets its
+       own stage. The shared multiplier splits its 17-bit operand into three
+       slices of 6, 6 and 5 bits, whose partial products are added in the
+       existing product stage
+     - magnitude 1 cycle later in each pass that reads it; products unchanged
+   * - capture read and bank mux
+     - +83.8 / +83.5
+     - none
+     - unchanged
+   * - bin read into the cancellation loop
+     - +37.3 / +22.0
+     - none; a bin's read, cancellation and write-back stay at 4 cycles
+       (limit 6)
+     - unchanged
+   * - search compare and select
+     - +57.2 / +20.8
+     - none; the earliest-crossing compare and select stays in one cycle
+     - unchanged
+   * - SRAM inputs
+     - +66.5 / +63.7
+     - none in RTL; see SRAM offset window below
+     - unchanged
+   * - host registers and crossings
+     - over +100 / +105.1
+     - none; every crossing is bounded by one core_clk period, now 666.6 ps
+     - unchanged
+   * - ports
+     - +80.4 / +8.1
+     - rpt_ready loads the output and skid registers of the report stream
+       (66 flops) within its 296.6 ps. The formatter's registers stand at the
+       east edge next to the port, and the enable is buffered by the repair.
+       This is the one class left to sizing, because the handshake allows no
+       register on rpt_ready
+     - unchanged
+   * - replica gain rings
+     - +38.2 / +6.4
+     - The pair sums (ii + qq and qi - iq) move into the product stage, and
+       every ring gets its own copy of the slot register, so a ring's
+       accumulate is a two-operand 16-bit add behind a two-way slot mux
+     - unchanged
+   * - capture start and deadline compares
+     - +22.1 / +12.2
+     - The registered compares of the timebase count against each slot's start
+       and deadline are split from 32-bit into 16-bit pieces. The existing
+       next stage combines the pieces
+     - unchanged
+   * - pair differences and arrival divider
+     - +37.9 / +11.1
+     - The pair's two sites are decoded into registers one step ahead, so the
+       stamp subtraction starts from registers
+     - unchanged
+
+The pass-through stays exactly 4 cycles, and the read latencies that the
+correlator and engine see from the capture, replica and bin banks are unchanged.
+A site's sweep still takes 591 G + 144 cycles, 3,099 at 29 lanes and 3,690 at
+24, plus 2 cycles of pipeline fill, so the throughput goal holds at 24 lanes as
+before. LANES stays 29: the trial shows no reason to change it, since the lane
+class is closed by the accumulator split at any lane count. The engine's peak,
+edge and early passes each end one cycle later, so a site's leading-edge work
+takes 3 more cycles and a report leaves 12 cycles later at most. Every RTL
+assertion waits until its module's reset has been asserted once, because
+lmu_timebase's carry_ahead assertion fired before reset in 22 of 60 random
+starts.
+
+SRAM offset window at 666.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window keeps the release's derivation: the least early offset keeps 20 ps
+of input hold at FF without hold buffers, the most early one 20 ps of input
+setup at SS, and both are capped at 100 ps from the nominal insertion. The
+shorter period takes 74 ps from every input setup slack at equal cells. At
+release 1.1's cells, replica bank 1's address (82.6 ps at 740.7 ps) would keep
+8.6 ps, which puts the most early offset below the least early one. The grade
+restores the window by sizing the SRAM input paths for the new period, which
+release 1.1 never needed: in the trial the same seven-level decode and its
+driver take 325 ps instead of 387 ps and keep 63.7 ps at an offset of about
+90 ps, so the setup bound is about 133 ps and the cap of 100 ps applies. The
+hold bound is 61.8 ps in the trial, so the grade's window is 65 to 100 ps, and
+the tree builder's ideal offset stays 97 ps. Registers beside the macro inputs
+would add a cycle to every bank's read latency, which the correlator's and
+engine's fixed schedules do not allow without a redesign of their address
+paths.
+
+Hold
+~~~~
+
+Hold inside a block reads 4 to 6 ps worse in flat timing at a top, so the grade
+keeps at least 6 ps of hold slack at FF in both modes at sign-off, within the
+6% hold-buffer share. The flow's hold repair works to a margin of 15 ps at the
+clock tree and after routing.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve metal-only ECOs: a wrong or missing gate on a control path, a
+missing qualifier or a one-cycle delay, each a few gates and at most two flops.
+A group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one
+XOR2x1 and one BUFx4, and one core_clk flop (DFFHQNx1). Groups stand every 25
+um along the datapath band in two rows, so every logic cell is within about 25
+um of a group. That gives 24 groups, 4 of them nearest the host registers with
+an hclk flop in place of the core_clk one: 240 gates, 20 core_clk flops and 4
+hclk flops, 264 cells or about 0.35% of the placed cells. The spares are created after global placement by a script
+that finds the band between the macro rows by query, their inputs are tied low
+and the gates are dont_touch. The flops are left free, so that the tree builder
+clocks them. Spare cells are named ``spare_*`` and are counted apart from the
+functional cells in every cell figure of the project.
