@@ -38,6 +38,10 @@ export BUILD_DIR := $(BUILD)
 export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 export NETLIST := $(BUILD)/synth/$(TOP).v
+# a grade's own flow settings (flow/NAME/setup.tcl), which flow/setup.tcl reads last
+FLOW_SETUP ?=
+export FLOW_SETUP
+FLOW_GRADE_FILES := $(if $(FLOW_SETUP),$(wildcard $(dir $(FLOW_SETUP))*.tcl))
 
 .PHONY: all synth floorplan place cts route eco check-floorplan image early clean FORCE
 all: eco
@@ -51,11 +55,13 @@ define stamp
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-FLOORPLAN_INPUTS := $(BUILD)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS := $(BUILD)/floorplan.sum flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC)
-CTS_INPUTS := $(BUILD)/place.sum flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_INPUTS := $(BUILD)/cts.sum flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ECO_INPUTS := $(BUILD)/route.sum flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOORPLAN_INPUTS := $(BUILD)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FUNC_SDC) \
+	$(FLOW_GRADE_FILES)
+PLACE_INPUTS := $(BUILD)/floorplan.sum flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) \
+	$(FLOW_GRADE_FILES)
+CTS_INPUTS := $(BUILD)/place.sum flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_GRADE_FILES)
+ROUTE_INPUTS := $(BUILD)/cts.sum flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_GRADE_FILES)
+ECO_INPUTS := $(BUILD)/route.sum flow/setup.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_GRADE_FILES)
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(SYNTH_EFFORT) $(SLOW_LIBS))
@@ -123,8 +129,10 @@ STAGE ?= place
 image: $(BUILD)/$(STAGE).odb
 	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/logs/image_$(STAGE).log 2>&1
 
+# the sign-off configuration of the design in BUILD
+SIGNOFF_CONFIG ?= $(TOP)
 early: $(BUILD)/place.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff/$(TOP).early
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(BUILD)/place.def --out build/signoff/$(SIGNOFF_CONFIG).early
 
 clean:
 	rm -rf $(BUILD)
@@ -186,8 +194,11 @@ skew-table: $(CLOCK_REPORTS) scripts/skew_table.py signoff/pending
 	$(call skew_table,$(SKEW_TABLE))
 
 # worst slack of each mode and corner, against the pending list
+# HOLD_FLOOR: a grade's floor for hold at FF, in ps
+HOLD_FLOOR ?=
 check-slack: $(CLOCK_REPORTS) scripts/check_slack.py
-	python3 scripts/check_slack.py signoff/pending $(CLOCK_REPORTS)
+	python3 scripts/check_slack.py --design=$(SIGNOFF_CONFIG) $(if $(HOLD_FLOOR),--hold-floor=$(HOLD_FLOOR)) \
+		signoff/pending $(CLOCK_REPORTS)
 
 # the final database: constraints, endpoints, macros, supplies and wires
 check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl

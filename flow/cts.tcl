@@ -10,13 +10,10 @@ set_clock_latency $sram_clock_offset $sram_clocks
 
 # clock trees
 # The clock muxes are not copied, so that one cell drives each tree and the host tree can be delayed at its root.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_wire_layer M5
-set clock_max_skew 40
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -max_skew $clock_max_skew -latency_as_skew -no_gate_clones \
-    -distance_between_buffers $clock_buffer_distance
+    -distance_between_buffers $clock_buffer_distance {*}$clock_tree_options
 
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -40,9 +37,9 @@ if {[llength $delays]} {
 # repair
 estimate_parasitics -placement
 repair_design -slew_margin 10
-set hold_margin 5
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+sram_hold_for_repair
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 

@@ -1,8 +1,8 @@
 # ECO stage on the routed database: the last timing misses.
-# Both modes at the slow and fast corners, on wires extracted from the routed database. Where setup or hold is
-# missed, the misses are repaired in place: fill is taken out, the repair runs, the new and moved cells are legalised
-# with every other cell locked, and the changed nets are routed again. With no miss the routed database passes
-# unchanged. The stage saves its own database either way.
+# Both modes at the slow and fast corners, on wires extracted from the routed database. Where setup or hold falls
+# below its floor (eco_setup_floor, eco_hold_floor), the misses are repaired in place: fill is taken out, the
+# repair runs, the new and moved cells are legalised with every other cell locked, and the changed nets are routed
+# again. With no miss the routed database passes unchanged. The stage saves its own database either way.
 source flow/setup.tcl
 
 open_scenes route
@@ -18,15 +18,15 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts $report [format "before: setup wns %.1f ps, hold wns %.1f ps (both modes, SS and FF)" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < $eco_setup_floor || $hold < $eco_hold_floor} {
     set block [ord::get_db_block]
     set before [lmap inst [$block getInsts] { $inst getName }]
     remove_fillers
     global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup
+    if {$setup < $eco_setup_floor} {
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
-    if {$hold < 0} {
+    if {$hold < $eco_hold_floor} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     # only new and resized cells move

@@ -10,6 +10,11 @@ set_clock_latency $sram_clock_offset $sram_clocks
 
 global_placement -timing_driven -density $place_density
 
+# spare cells
+if {$spare_pitch > 0} {
+    source flow/spares.tcl
+}
+
 # scan chains by location
 lassign [stitch_scan_chains core_clk hclk $core_chains $host_chains {pps core_rst_n}] chains stages
 set chain_report [open $reports/scan_chains.txt w]

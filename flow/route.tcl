@@ -10,7 +10,8 @@ estimate_parasitics -global_routing
 reread_constraints
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+sram_hold_for_repair
+repair_timing -hold -hold_margin $route_hold_margin
 report_tns > $reports/route_scenes.txt
 detailed_placement
 global_route -start_incremental

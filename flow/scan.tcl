@@ -219,7 +219,7 @@ proc stitch_scan_chains {core_clock host_clock core_chains host_chains asynchron
         dict set domains $clock {}
         foreach cell [all_registers -clock $clock -cells] {
             set inst [sta::sta_to_db_inst $cell]
-            if {[is_scan_flop $inst]} {
+            if {[is_scan_flop $inst] && ![regexp $::spare_cells [$inst getName]]} {
                 dict set domains $clock $inst 1
             }
         }

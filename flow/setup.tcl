@@ -7,6 +7,8 @@ file mkdir $reports
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set physical_cells {^(TAPCELL|FILLER|DECAP)}
+# spare cells for metal-only ECOs, counted apart from the functional cells
+set spare_cells {^spare_}
 set capture_master fakeram7_256x32
 set bin_master fakeram_256x64
 set scan_twins {
@@ -41,14 +43,31 @@ set row_min_width 4.0
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASR* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
 
+# spare cells: groups every spare_pitch um along the band, none when 0
+set spare_pitch 0
+
 # clock schedule
 # every sram is clocked this much ahead of the registers, ideal until the tree is built
 set sram_clock_offset -97
 # longest wire between two cells of the clock tree, in um
 set clock_buffer_distance 80
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+# further options of the tree builder
+set clock_tree_options {}
 
-# ECO: hold margin of a repair on the routed database, in ps
+# hold margins of the repairs after the tree and after global routing, in ps
+set cts_hold_margin 5
+set route_hold_margin 5
+# hold uncertainty at the sram clock pins for those repairs, in place of the clock's, in ps; 0 leaves the clock's
+set sram_hold_uncertainty 0
+
+# ECO: margins of a repair on the routed database, and the slacks below which it repairs, in ps
 set eco_hold_margin 5
+set eco_hold_floor 0
+set eco_setup_margin 0
+set eco_setup_floor 0
 
 # via resistance in ohms, the kit's values; the database has none, and extraction reads it from there
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
@@ -99,7 +118,7 @@ proc cell_area {} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock] && ![regexp $::physical_cells [$master getName]]} {
+        if {![$master isBlock] && ![regexp $::physical_cells [$master getName]] && ![regexp $::spare_cells [$inst getName]]} {
             set area [expr {$area + [$master getArea] / double($units * $units)}]
         }
     }
@@ -111,7 +130,8 @@ proc vt_mix {} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![regexp $::physical_cells $master]} {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![regexp $::physical_cells $master]
+                && ![regexp $::spare_cells [$inst getName]]} {
             dict incr counts $flavour
             incr total
         }
@@ -128,6 +148,9 @@ proc clock_arrivals {clock} {
     set registers {}
     set srams {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[regexp $::spare_cells [get_full_name [$pin instance]]]} {
+            continue
+        }
         set cell [[$pin instance] liberty_cell]
         set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
         if {[string match fakeram* [get_property $cell name]]} {
@@ -181,6 +204,15 @@ proc open_scenes {stage} {
     set_wire_values
 }
 
+# a larger hold uncertainty at the sram clock pins, for hold repair alone, so that the sram inputs keep hold in hand
+proc sram_hold_for_repair {} {
+    if {$::sram_hold_uncertainty > 0} {
+        set masters "ref_name == $::capture_master || ref_name == $::bin_master"
+        set_clock_uncertainty -hold $::sram_hold_uncertainty \
+            [get_pins -of_objects [get_cells -filter $masters *] -filter "name == clk"]
+    }
+}
+
 # The port budgets count from the register nearest the mean clock arrival, which moves once wires are estimated or
 # extracted. Read the constraints again after each, as sign-off reads them after extraction.
 proc reread_constraints {} {
@@ -190,4 +222,9 @@ proc reread_constraints {} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+}
+
+# a grade's own settings, over the ones above
+if {[info exists ::env(FLOW_SETUP)] && $::env(FLOW_SETUP) ne ""} {
+    source $::env(FLOW_SETUP)
 }

@@ -297,7 +297,7 @@ if {$stage ne "floorplan"} {
 
     set scan_flops {}
     foreach inst $cells {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![regexp $spare_cells [$inst getName]]} {
             dict set scan_flops $inst 0
         }
     }
@@ -338,7 +338,7 @@ if {$stage ne "floorplan"} {
         lappend lengths $length
     }
     set missing [llength [lmap {inst seen} $scan_flops { expr {$seen ? [continue] : $inst} }]]
-    set plain [llength [lmap inst $cells { expr {[regexp {^DFF} [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+    set plain [llength [lmap inst $cells { expr {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp $spare_cells [$inst getName]] ? $inst : [continue]} }]]
     judge scan_chains [expr {[llength $bad] == 0 && $missing == 0 && $plain == 0}] \
         [format "%d chains of %d to %d flops, %d scan flops off every chain, %d plain flops%s" \
             [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $missing $plain \

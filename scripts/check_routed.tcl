@@ -204,7 +204,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp $physical_cells $master]} {
+    if {[[$inst getMaster] isBlock] || [regexp $physical_cells $master] || [regexp $spare_cells [$inst getName]]} {
         continue
     }
     incr cells

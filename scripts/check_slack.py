@@ -1,10 +1,11 @@
 """Fail on negative slack that the pending list does not name.
 
-usage: check_slack.py PENDING REPORT...
+usage: check_slack.py [--design=NAME] [--hold-floor=PS] PENDING REPORT...
 
 Each REPORT is written by scripts/clock_report.tcl for one corner and one mode, and ends with a slack line. A
 negative setup or hold slack passes only where PENDING has a row for it, keyed as sign-off keys its items:
-lmu:slack:setup/MODE/CORNER or lmu:slack:hold/MODE/CORNER.
+NAME:slack:setup/MODE/CORNER or NAME:slack:hold/MODE/CORNER (NAME is lmu unless given). With a hold floor, hold at
+FF below it fails as well, unless PENDING has a row hold_floor_MODE for it.
 """
 
 import re
@@ -12,9 +13,19 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    design, floor = "lmu", None
+    while arguments and arguments[0].startswith("--"):
+        option, _, value = arguments.pop(0).partition("=")
+        if option == "--design" and value:
+            design = value
+        elif option == "--hold-floor" and value:
+            floor = float(value)
+        else:
+            sys.exit("check_slack: unknown option %s\n%s" % (option, __doc__))
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    pending_path, reports = sys.argv[1], sys.argv[2:]
+    pending_path, reports = arguments[0], arguments[1:]
     with open(pending_path) as pending:
         listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
     failed = 0
@@ -34,8 +45,15 @@ def main():
             sys.exit("%s: no heading or no slack line; the report is cut short" % path)
         stage, corner, mode = heading
         for kind, value in slack.items():
-            key = "lmu:slack:%s/%s/%s" % (kind, mode, corner.upper())
-            if value >= 0:
+            key = "%s:slack:%s/%s/%s" % (design, kind, mode, corner.upper())
+            under_floor = floor is not None and kind == "hold" and corner == "ff" and 0 <= value < floor
+            if under_floor:
+                floor_key = "hold_floor_%s" % mode
+                state = "pending" if floor_key in listed else "FAIL"
+                print("%s %s: %.1f ps, under the floor of %.1f ps, %slisted in %s"
+                      % (state, floor_key, value, floor, "" if state == "pending" else "not ", pending_path))
+                failed += state == "FAIL"
+            elif value >= 0:
                 print("pass %s: %.1f ps (%s stage)" % (key, value, stage))
             elif key in listed:
                 print("pending %s: %.1f ps, listed in %s" % (key, value, pending_path))
@@ -43,7 +61,7 @@ def main():
                 print("FAIL %s: %.1f ps, not listed in %s" % (key, value, pending_path))
                 failed += 1
     if failed:
-        sys.exit("check_slack: FAIL, %d negative slacks not pending" % failed)
+        sys.exit("check_slack: FAIL, %d slacks negative or under the floor and not pending" % failed)
     print("check_slack: pass")
 
 

@@ -56,7 +56,7 @@ foreach clock [all_clocks] {
     set early {}
     set late {}
     foreach pin [all_registers -clock $name -clock_pins] {
-        if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+        if {[string match fakeram* [get_property [$pin instance] ref_name]] || [regexp $spare_cells [get_full_name [$pin instance]]]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]

@@ -14,7 +14,8 @@ set hold_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    if {[$master isBlock] || [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]
+            || [string match spare_* [$inst getName]]} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
