@@ -86,7 +86,7 @@ $(NETLIST): $(BUILD)/synth.sum
 	mv $@.new $@
 
 # Release 1.1's build folder gets its database from the ECO stages (eco/offset.mk), never from these rules, also
-# in the sub-makes that run release 1.0's checks on it.
+# in the sub-makes that run release 1.0's checks on it. The 1.5 GHz grade (grade/lmu_1500.mk) uses them.
 ifneq ($(BUILD),build/$(TOP)_offset)
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan.odb
@@ -155,6 +155,10 @@ endif
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=
 signoff:
+	scripts/signoff.sh lmu_1500 $(SIGNOFF_FLAGS)
+
+# release 1.1's whole sign-off on the ECO database
+signoff-release-1.1:
 	scripts/signoff.sh lmu_offset $(SIGNOFF_FLAGS)
 
 # release 1.0's whole sign-off on its own database
@@ -213,10 +217,11 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff signoff-release-1.0 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: gds signoff signoff-release-1.0 signoff-release-1.1 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
 include tools/eco.mk
 include eco/offset.mk
 include eco/targets.mk
+include grade/lmu_1500.mk

@@ -295,3 +295,83 @@ requirements and the specification, by a reviewer who had no part in the plan.
      - low
      - signoff/lmu_offset.toml with release 1.0's limits, a frozen table and the ECO's own targets.
      - ``make signoff`` (runs/release_1.1.rst)
+
+1.5 GHz grade
+-------------
+
+The grade's timing plan (specification, 1.5 GHz grade) was reviewed before its RTL patch was written, against the
+requirements, the specification and the trial (runs/grade_1500.rst), by a reviewer with no part in the plan. The
+plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan's magnitude fix registered the 9 by 9 partial squares ahead of their sum, which release 1.1
+       already does. The failing stage is the 9 by 9 multiply itself (scaled_q to square_low_q, +11.2 ps
+       routed), so the fix left it as it was.
+     - high
+     - Each scaled component is cut into three 6-bit slices whose six partial products are registered, then
+       compressed to two rows in a stage of their own. magnitude_valid moves to stream_valid[7].
+     - the grade's placed and routed class table (runs/grade_1500.rst); every bench run, which compares each
+       report bit for bit
+   * - G2
+     - The stage budget assumed a loss of at most 15 ps from placement to routing and 60 ps of clock-to-output.
+       The trial lost 32 ps on the replica rings, 36 on the search and 72 on the report port, and a scan flop
+       at a fanout of eight takes 95 ps.
+     - medium
+     - Each class is planned at its trial loss plus 15 ps at placement, with 95 ps of clock-to-output.
+     - the grade's placed and routed class table (runs/grade_1500.rst)
+   * - G3
+     - The report port was left to sizing at +8.1 ps routed, below the plan's own 15 ps. rpt_ready loads 68
+       flops, and hold padding at the new margin lands on the same pins.
+     - medium
+     - A two-entry output register pair. rpt_ready loads only the read pointer and two valid bits.
+     - bench runs ``test=backpressure`` and ``test=workload``; sign-off's port budgets
+   * - G4
+     - The lane runs in idle cycles too. A lower half that wraps in the last idle cycle leaves a held carry of
+       1 at product_first, and every bin of that lane is then 32,768 too large. The lower half adds four terms,
+       so its carry reaches 3 and needs two bits.
+     - medium
+     - A 2-bit held carry, which the upper half does not take in the product_first cycle.
+     - the grade's lane test (``make grade-lane-test``), with gaps between groups and a wrap in the last idle
+       cycle; every bench run
+   * - G5
+     - The plan said that release 1.1's cells would invert the SRAM window and quoted release 1.0's 82.6 ps.
+       With release 1.1's 81.1 ps the window would be 57 to 73 ps, narrow and below the offsets that the tree
+       gives, not inverted.
+     - low
+     - The derivation is corrected. The hold repairs take 40 ps of hold uncertainty at the SRAM clock pins, so
+       the least early offset falls to about 50 ps, and the grade keeps release 1.1's window of 60 to 100 ps.
+     - ``make grade-clock-report`` (sram_window_basis on the grade's routed database)
+   * - G6
+     - The trial's register mean was 303.6 ps against the nominal insertion of 300 ps, and the plan had no fix.
+     - medium
+     - The grade's tree places buffers up to 100 um apart, fills leaf clusters to 30 sinks and takes an ideal
+       SRAM offset of 90 ps, because the registers arrive about the offset after the last SRAM.
+     - ``make grade-clock-report`` (nominal_insertion)
+   * - G7
+     - The ECO stage repaired only negative hold and left +4.8 ps at FF in the trial, below the grade's 6 ps.
+     - medium
+     - The ECO stage repairs hold below 8 ps to a margin of 10 ps, and the slack check fails the grade below
+       6 ps at FF.
+     - ``make grade-check-slack``; sign-off's hold at FF in both modes
+   * - G8
+     - lmu_host's core_clk assertions had no disable, so a test that resets hclk alone from a random start could
+       fire them on the core's random state.
+     - low
+     - Assertions on core_clk wait for the core reset to have acted, those on hclk for hresetn.
+     - bench runs from random starts (seeds 1, 9 and 12) and ``test=reset_host``
+   * - G9
+     - The spare groups were counted without their tie cells (288 cells, not 264), and a non-scan spare flop
+       used in a metal-only ECO would leave the design with an unscanned flop.
+     - low
+     - The count includes the tie cells, and the spare flops are scan flops with their scan pins tied and
+       kept off the chains.
+     - the floorplan check (``make grade-check-floorplan``) and the place stage's spare report

@@ -612,14 +612,17 @@ Stage budget
 ~~~~~~~~~~~~
 
 At SS a register-to-register stage of 666.6 ps loses 22 ps to the setup
-uncertainty, about 60 ps to the launching flop's clock-to-output, 15 ps to setup
-and about 30 ps to the 5% derates on a 600 ps path, which leaves about 540 ps of
-logic and wire. The trial (runs/grade_1500.rst, trial) lost up to 15 ps from
-placement to routing on each class, and hold repair at the grade's floor adds
-delay on short paths that share cells with long ones. A stage is therefore
-planned to show at least 30 ps at placement and 15 ps after routing in the flow's
-reading, with SLVT at most 12% of the routed cells. Sizing and SLVT close the
-last picoseconds of a class that meets this plan, never a class that misses it.
+uncertainty, about 95 ps to the clock-to-output of a scan flop driving a fanout
+of eight, 15 ps to setup and about 30 ps to the 5% derates on a 600 ps path,
+which leaves about 505 ps of logic and wire. From placement to routing the trial
+(runs/grade_1500.rst, trial) lost between 0 and 72 ps a class: the clock tree's
+real arrivals and the routed wires cost the replica rings 32 ps, the search 36 ps
+and the report port 72 ps. Hold repair at the grade's floor adds delay on short
+paths that share cells with long ones. A class is therefore planned to show, at
+placement, its trial loss plus 15 ps, and at least 15 ps after routing in the
+flow's reading, with SLVT at most 12% of the routed cells. Sizing and SLVT close
+the last picoseconds of a class that meets this plan, never a class that misses
+it.
 
 Classes
 ~~~~~~~
@@ -637,18 +640,23 @@ fix. Latency is in core_clk cycles as the rest of the block sees it.
    * - lane multiply-accumulate
      - +21.1 / +7.1
      - Each 30-bit accumulator is split into a 15-bit lower and a 15-bit upper
-       half, with the lower half's carry held in a register and added into the
-       upper half in the next cycle. The loop then holds a 15-bit carry chain.
-       The lane's sum output adds the held carry to the upper half, so the sum
-       is exact in the cycle that done is set
+       half. The lower half adds four terms, so its carry out (0 to 3) is held
+       in a 2-bit register and added into the upper half in the next cycle.
+       The loop then holds a 15-bit carry chain. The lane accumulates in every
+       cycle, idle ones included, so in the cycle of product_first the upper
+       half takes no held carry. The lane's sum output adds the held carry to
+       the upper half, so the sum is exact in the cycle that done is set
      - unchanged
    * - leading-edge magnitude and partial products
      - +22.0 / +11.2
-     - The magnitude pipeline takes one more stage: the 9 by 9 partial squares
-       are registered ahead of their sum, and the sum of the squares gets its
-       own stage. The shared multiplier splits its 17-bit operand into three
-       slices of 6, 6 and 5 bits, whose partial products are added in the
-       existing product stage
+     - The 9 by 9 multipliers of the squares are the failing stage. Each
+       scaled component is cut into three 6-bit slices, whose six 6 by 6
+       partial products are registered. The next stage compresses them to a
+       sum and a carry row, and the existing sum stage adds the two rows. The
+       magnitude pipeline so takes one more stage, and magnitude_valid moves
+       from stream_valid[6] to stream_valid[7]. The shared multiplier splits
+       its 17-bit operand into three slices of 6, 6 and 5 bits, whose partial
+       products are added in the existing product stage
      - magnitude 1 cycle later in each pass that reads it; products unchanged
    * - capture read and bank mux
      - +83.8 / +83.5
@@ -674,10 +682,11 @@ fix. Latency is in core_clk cycles as the rest of the block sees it.
    * - ports
      - +80.4 / +8.1
      - rpt_ready loads the output and skid registers of the report stream
-       (66 flops) within its 296.6 ps. The formatter's registers stand at the
-       east edge next to the port, and the enable is buffered by the repair.
-       This is the one class left to sizing, because the handshake allows no
-       register on rpt_ready
+       (68 flops) within its 296.6 ps, and hold padding on the same pins
+       lengthens that path. The output stage becomes a two-entry register
+       pair that the FIFO side fills by a write pointer. rpt_data and rpt_last
+       are the entry that a read pointer selects, and rpt_ready loads only the
+       read pointer and the two valid bits. The handshake is unchanged
      - unchanged
    * - replica gain rings
      - +38.2 / +6.4
@@ -713,28 +722,66 @@ SRAM offset window at 666.6 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window keeps the release's derivation: the least early offset keeps 20 ps
-of input hold at FF without hold buffers, the most early one 20 ps of input
-setup at SS, and both are capped at 100 ps from the nominal insertion. The
-shorter period takes 74 ps from every input setup slack at equal cells. At
-release 1.1's cells, replica bank 1's address (82.6 ps at 740.7 ps) would keep
-8.6 ps, which puts the most early offset below the least early one. The grade
-restores the window by sizing the SRAM input paths for the new period, which
-release 1.1 never needed: in the trial the same seven-level decode and its
-driver take 325 ps instead of 387 ps and keep 63.7 ps at an offset of about
-90 ps, so the setup bound is about 133 ps and the cap of 100 ps applies. The
-hold bound is 61.8 ps in the trial, so the grade's window is 65 to 100 ps, and
-the tree builder's ideal offset stays 97 ps. Registers beside the macro inputs
-would add a cycle to every bank's read latency, which the correlator's and
-engine's fixed schedules do not allow without a redesign of their address
-paths.
+of input hold at FF, the most early one 20 ps of input setup at SS, and both
+are capped at 100 ps from the nominal insertion. The shorter period takes 74 ps
+from every input setup slack at equal cells. At release 1.1's cells, replica
+bank 1's address (81.1 ps at an offset of 86.4 ps at 740.7 ps) would keep 7 ps,
+so the most early offset would be 73 ps and the window 57 to 73 ps, below
+release 1.1's offsets of 81 to 91 ps and the tree builder's ideal offset of 97
+ps. The grade restores the window in two steps.
+
+* The SRAM input paths are sized for the new period, which release 1.1 never
+  needed. In the trial the same seven-level decode and its driver take 325 ps
+  instead of 387 ps and keep 63.7 ps at an offset of about 90 ps, so the most
+  early offset is 133.7 ps and the cap of 100 ps applies.
+* The least early offset was 61.8 ps in the trial and up to 66.8 ps on the
+  grade's first layouts, too close to the 60 ps edge. The hold repairs after
+  the tree and at global routing therefore take a hold uncertainty of 40 ps at
+  the SRAM clock pins in place of the clock's 10 ps, so that the SRAM inputs
+  keep about 30 ps more hold at FF, at the cost of a few hundred hold buffers
+  on paths whose setup keeps over 50 ps. On the grade's sixth layout the least
+  early offset fell to 50.5 ps.
+
+The grade's window is therefore release 1.1's, 60 to 100 ps. Registers beside
+the macro inputs were not needed, and would have added a cycle to every bank's
+read latency, which the correlator's and engine's fixed schedules do not allow
+without a redesign of their address paths.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk registers arrive about the offset after the SRAM that the tree
+reaches last, because the tree builder builds the offset as early arrival at
+every SRAM. In the trial they arrived 303.6 ps after the root at SS, above the
+nominal insertion of 300 ps. The grade's tree builder may place its buffers up
+to 100 um apart instead of 80, fills its leaf clusters to 30 sinks, and is given
+an ideal offset of 90 ps instead of 97. The register mean on the routed layouts
+went from 302.0 ps (buffers 100 um apart alone) and 322.0 ps (with the clusters)
+to 294.4 ps with the smaller offset, with the SRAM offsets at 70 to 85 ps
+(runs/grade_1500.rst). The limits of the section Clock tree hold for the grade
+unchanged.
 
 Hold
 ~~~~
 
 Hold inside a block reads 4 to 6 ps worse in flat timing at a top, so the grade
 keeps at least 6 ps of hold slack at FF in both modes at sign-off, within the
-6% hold-buffer share. The flow's hold repair works to a margin of 15 ps at the
-clock tree and after routing.
+6% hold-buffer share. The flow's hold repair keeps release 1.1's margin of 5 ps
+at the clock tree and at global routing, because a margin of 15 ps there took
+the grade's first layout to 10,454 hold buffers, 7.0% of the cell area. The ECO
+stage on the routed database then repairs hold again wherever it is below 8 ps
+at FF, to a margin of 10 ps. In the trial 214 endpoints in each mode were below
+10 ps. The project's slack check fails the grade below 6 ps at FF in either
+mode.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's topology: the SRAM rows against the north and
+south edges, the datapath band between them with the lanes under the capture
+field, a core of 2:1 long from west to east at 63% starting utilization of the
+grade's own netlist with its scan flops and the 42 SRAMs, and the same pin
+order on each edge, placed by the same script.
 
 Spare cells
 ~~~~~~~~~~~
@@ -742,12 +789,15 @@ Spare cells
 Spare cells serve metal-only ECOs: a wrong or missing gate on a control path, a
 missing qualifier or a one-cycle delay, each a few gates and at most two flops.
 A group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one
-XOR2x1 and one BUFx4, and one core_clk flop (DFFHQNx1). Groups stand every 25
-um along the datapath band in two rows, so every logic cell is within about 25
-um of a group. That gives 24 groups, 4 of them nearest the host registers with
-an hclk flop in place of the core_clk one: 240 gates, 20 core_clk flops and 4
-hclk flops, 264 cells or about 0.35% of the placed cells. The spares are created after global placement by a script
-that finds the band between the macro rows by query, their inputs are tied low
-and the gates are dont_touch. The flops are left free, so that the tree builder
-clocks them. Spare cells are named ``spare_*`` and are counted apart from the
-functional cells in every cell figure of the project.
+XOR2x1 and one BUFx4, one core_clk scan flop (SDFHx1) and a tie cell. Groups
+stand every 25 um along the datapath band in two rows, so every logic cell is
+within about 25 um of a group. That gives 24 groups, 4 of them nearest the host
+registers with an hclk flop in place of the core_clk one: 240 gates, 24 tie
+cells, 20 core_clk flops and 4 hclk flops, 288 cells or about 0.35% of the
+placed cells. The spares are created after global placement by a script that
+finds the band between the macro rows by query. Their inputs, the flops' scan
+pins included, are tied low, and the gates and tie cells are dont_touch. The
+flops are left free, so that the tree builder clocks them, and stay off the
+chains, so that a metal-only ECO can link one into a chain. Spare cells are
+named ``spare_*`` and are counted apart from the functional cells in every cell
+figure of the project.

@@ -35,12 +35,12 @@ offset-abstracts: offset-layout
 .PHONY: offset-abstracts
 
 
-# hand-off of release 1.1, the product, and of release 1.0 on its own database
-ifneq ($(BUILD),$(OFFSET))
-handoff: offset-handoff-database
-views: offset-views
+# hand-off of releases 1.1 and 1.0, each on its own database
+ifeq ($(BUILD),build/$(TOP))
+handoff-release-1.1: offset-handoff-database
+views-release-1.1: offset-views
 handoff-release-1.0: handoff-database
 views-release-1.0: views-database
 endif
 
-.PHONY: handoff views handoff-release-1.0 views-release-1.0
+.PHONY: handoff-release-1.1 views-release-1.1 handoff-release-1.0 views-release-1.0

@@ -59,3 +59,46 @@ Replica bank 1's address path, which kept 82.6 ps at 740.7 ps in release 1.0, ke
 8.6 ps that the shorter period alone would leave: the same seven-level decode and its AO32 driver take 325 ps
 here against 387 ps in release 1.0, whose cells were sized for a period with slack to spare. Hold at FF (+4.8
 ps) is below the grade's floor of 6 ps, and the core_clk registers arrive 303.6 ps after the root.
+
+Review and plan fixes
+---------------------
+
+The plan was reviewed before the patch (doc/design_review.rst, 1.5 GHz grade, G1 to G9). The review showed that
+the first magnitude fix left the failing 9 by 9 multiply in place (G1), that the trial itself lost up to 72 ps a
+class from placement to routing (G2), that the report port could not be left to sizing (G3), that the lane's
+held carry needs two bits and must be dropped at the first product of a group (G4), and that neither the
+register mean of 303.6 ps (G6) nor the hold at FF of +4.8 ps (G7) had a fix. The specification's section 1.5 GHz
+grade carries the fixed plan.
+
+RTL changes
+-----------
+
+The grade's patch (grade/lmu_1500.patch) changes eight files of release 1.1's copy. Each change keeps the
+register-level behaviour that the interface and the reference model see, and every testbench run passes on
+each version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - lmu_lane
+     - Each 30-bit accumulator in three 10-bit sections. The lower and middle sections hold their carry out (0
+       to 3) in a 2-bit register, which the next section adds in the next cycle and drops in the cycle of a
+       first product. The sum output adds the held carries, so it is exact when done is set. Six copies of the
+       first-product flag, one per section and component. 9 registers more a lane
+   * - lmu_leading_edge
+     - The squares in 6-bit slices: six partial products registered, two carry-save levels to a sum and a
+       carry row in a stage of their own, then the sum. magnitude_valid moves to stream_valid[7], and each
+       pass ends one cycle later. The shared multiplier builds all 17 rows of the 33 by 17 product and
+       compresses them to three rows in the partial stage; the product stage adds the three. The two stamps
+       and arrivals of the next pair are registered a step ahead
+   * - lmu_replica
+     - The pair sums (ii + qq, qi - iq) in the product stage, a copy of the slot register in every ring, and
+       each ring's older sample selected into a register one cycle ahead
+   * - lmu_capture
+     - The start and deadline compares in 16-bit pieces, combined in the existing next stage
+   * - lmu_formatter
+     - A two-entry output register pair. rpt_ready loads only the read pointer and the two valid bits
+   * - lmu_timebase, lmu_host, lmu_replica
+     - Every assertion waits until its clock's reset has been asserted once

@@ -50,8 +50,26 @@ step offset-flow make offset
 step offset-frozen make offset-frozen-check
 step offset-routed make offset-check-routed
 step offset-slack make offset-check-slack
-step offset-handoff make handoff
+step offset-handoff make handoff-release-1.1
 step offset-rebuilt signoff run signoff/lmu_offset.toml --only rebuilt --out build/signoff-offset-rebuilt
+
+# the 1.5 GHz grade: its copy's function and lane test, then its flow through the ECO stage, its checks, the early
+# run, and its hand-off views against the committed ones
+step grade-source make grade-source
+step grade-function signoff run signoff/lmu_1500.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-grade-function -j 8
+step grade-lane make grade-lane-test
+step grade-capture make grade-capture-test
+step grade-flow make grade
+step grade-routed make grade-check-routed
+step grade-slack make grade-check-slack
+step grade-clocks make grade-clock-report
+step grade-hold make grade-hold-share
+step grade-floorplan make grade-check-floorplan
+step grade-early make grade-early
+step grade-equivalence make grade-equivalence
+step grade-handoff make handoff
+step grade-rebuilt signoff run signoff/lmu_1500.toml --only rebuilt --out build/signoff-grade-rebuilt
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"

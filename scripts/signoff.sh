@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # The whole sign-off of a design's final layout, then the project's own scripts on the same database.
-# The first argument names the configuration: lmu_offset (release 1.1, the ECO on release 1.0's database) or lmu
-# (release 1.0). Further arguments are passed to the sign-off command (--record, --release). Prints one line per
-# step; exit 1 if any fails.
+# The first argument names the configuration: lmu_1500 (the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on
+# release 1.0's database) or lmu (release 1.0). Further arguments are passed to the sign-off command (--record,
+# --release). Prints one line per step; exit 1 if any fails.
 set -u
 cd "$(dirname "$0")/.."
 
-design=${1:-lmu_offset}
+design=${1:-lmu_1500}
 shift || true
 case $design in
   lmu) build=build/lmu; prefix="" ;;
   lmu_offset) build=build/lmu_offset; prefix="offset-" ;;
+  lmu_1500) build=build/lmu_1500; prefix="grade-" ;;
   *) echo "signoff: unknown configuration $design"; exit 1 ;;
 esac
 
@@ -44,7 +45,7 @@ summary() {
     floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
     slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
     layout)
-      if [ "$design" = lmu ]; then
+      if [ "$design" != lmu_offset ]; then
         echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)"
       else
         echo "$(cat $build/reports/eco_rounds.txt); ECO: $(tail -1 $build/reports/eco.txt)"
@@ -52,28 +53,31 @@ summary() {
     frozen-table) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     views) echo "LEF and Liberty of the final database in $build/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
+    lane-test) grep -E '^LANE ' "$2" | tail -1 ;;
+    capture-test) grep -E '^CAPTURE ' "$2" | tail -1 ;;
     *) tail -1 "$2" ;;
   esac
 }
 
 # layout to GDS, the ECO stages included
-if [ "$design" = lmu ]; then
-  step layout make gds
-else
-  step layout make offset
-fi
+case $design in
+  lmu) step layout make gds ;;
+  lmu_offset) step layout make offset ;;
+  lmu_1500) step layout make grade ;;
+esac
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
   exit 1
 fi
 
 # the abstracts that sign-off's rebuilt check compares with the committed ones
-if [ "$design" = lmu ]; then
-  step views make build/lmu/handoff/lmu.lef build/lmu/handoff/lmu_ss.lib build/lmu/handoff/lmu_ff.lib
-else
-  step frozen-table make offset-frozen-check
-  step views make offset-abstracts
-fi
+case $design in
+  lmu) step views make build/lmu/handoff/lmu.lef build/lmu/handoff/lmu_ss.lib build/lmu/handoff/lmu_ff.lib ;;
+  lmu_offset)
+    step frozen-table make offset-frozen-check
+    step views make offset-abstracts ;;
+  lmu_1500) step views make grade-abstracts ;;
+esac
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
 step signoff bash -c 'signoff run signoff/'"$design"'.toml -j 8 "$@" && grep -q "^SIGNOFF PASS" '"$logs"'/signoff.log' _ "$@"
@@ -85,6 +89,10 @@ step floorplan make ${prefix}check-floorplan
 step scan-shift make ${prefix}scan-shift
 step xprop make ${prefix}xprop
 step equivalence make ${prefix}equivalence
+if [ "$design" = lmu_1500 ]; then
+  step lane-test make grade-lane-test
+  step capture-test make grade-capture-test
+fi
 
 if [ -n "$failed" ]; then
   echo "signoff: FAIL ($failed )"
