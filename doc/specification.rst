@@ -801,3 +801,14 @@ flops are left free, so that the tree builder clocks them, and stay off the
 chains, so that a metal-only ECO can link one into a chain. Spare cells are
 named ``spare_*`` and are counted apart from the functional cells in every cell
 figure of the project.
+
+RTL freeze of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen from the commit that adds this section on. Its
+synthesized netlist holds 70,986 cells with 13,548 scan flops (11,078 um2 of
+standard cells with scan), and the floorplan at 63% gives a core of 302.78 x
+150.12 um (556 rows) and a die of 307.10 x 154.44 um, 47,428 um2. The grade's
+sign-off configuration bounds the die area at 47,430 um2. On the layout that
+froze it, the placed design read +17.7 ps of setup at SS with scan flops, clock
+gates, OCV and the uncertainties in (runs/grade_1500.rst).

@@ -118,3 +118,9 @@ built = "build/lmu_1500/handoff/lmu.lef"
 [[rebuilt]]
 committed = "views/lmu_1500/lmu_*.lib"
 built = "build/lmu_1500/handoff/lmu_*.lib"
+
+# outline at RTL freeze: 63% starting utilization of the frozen netlist with its scan flops and the 42 SRAMs,
+# core 302.78 x 150.12 um, die 307.10 x 154.44 um (specification, 1.5 GHz grade, RTL freeze of the grade)
+[[goal]]
+figure = "die_area_um2"
+max = 47430
