@@ -102,3 +102,122 @@ each version.
      - A two-entry output register pair. rpt_ready loads only the read pointer and the two valid bits
    * - lmu_timebase, lmu_host, lmu_replica
      - Every assertion waits until its clock's reset has been asserted once
+
+Layouts
+-------
+
+Each layout ran the whole flow from synthesis with the grade's settings at the time. Slack is the flow's own
+reading at SS (setup) and FF (hold), both modes; the register mean and the SRAM offsets come from the clock
+report of the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL and flow
+     - placed
+     - routed
+     - after the ECO stage
+     - register mean, SRAM offsets
+     - hold buffers, SLVT
+   * - 1
+     - assertions only; hold margin 15 ps at the tree, at global routing and in the ECO stage
+     - +21.4
+     - +12.5 / +4.2
+     - +12.5 / +14.4
+     - not measured
+     - 7.0% (fails 6%), 14.5%
+   * - 2
+     - lane, replica, capture and report port of the first round; hold margin 5 ps, ECO hold floor 8 ps
+     - +24.1
+     - +15.1 / +0.5
+     - +15.1 / +12.3
+     - not measured
+     - not measured, 13.0%
+   * - 3
+     - every change of the first round; buffers 100 um apart
+     - +17.7
+     - +7.4 / -0.5
+     - +7.4 / +12.4
+     - 302.0 ps (fails 300), 84 to 90 ps
+     - 3.95%, 10.9%
+   * - 4
+     - second round (lane sections, multiplier rows, pair registers, replica operands); leaf clusters of 30
+     - +17.3
+     - +10.0 / +0.3
+     - +10.0 / +12.3
+     - 299.8 ps, 76 to 90 ps
+     - 3.78%, 8.9%
+   * - 5
+     - multiplier stages rebalanced; ECO setup floor 15 ps
+     - +25.0
+     - +9.9 / +3.4
+     - +20.5 / +12.3
+     - 322.0 ps (fails 300), 83 to 95 ps
+     - 3.93%, 8.0%
+   * - 6
+     - ideal SRAM offset 90 ps, 40 ps hold uncertainty at the SRAM clock pins for hold repair
+     - +17.7
+     - +11.8 / +3.9
+     - +20.2 / +12.3
+     - 294.4 ps, 71 to 85 ps
+     - 3.94%, 10.0%
+
+The worst routed path of each class, after the ECO stage:
+
+==========================================  ========  ==========  ==========  ==========
+Class                                       trial     layout 3    layout 4    layout 6
+==========================================  ========  ==========  ==========  ==========
+lane multiply-accumulate                    +7.1      +7.4        +12.8       +20.2
+leading-edge magnitude, partial products    +11.2     +9.9        +10.0       +27.6
+capture read and bank mux                   +83.5     +78.7       +95.0       +47.8
+bin read into the cancellation loop         +22.0     +37.0       +35.1       +37.8
+search compare and select                   +20.8     +28.9       +41.0       +43.0
+SRAM inputs                                 +63.7     +56.6       +68.9       +64.4
+host registers and crossings                +105.1    +54.2       +119.6      +61.3
+ports                                       +8.1      +24.6       +16.6       +21.0
+replica gain rings                          +6.4      +11.4       +17.8       +24.9
+capture start and deadline compares         +12.2     +22.9       +14.3       +21.1
+pair differences and arrival divider        +11.1     +10.9       +26.7       +22.3
+==========================================  ========  ==========  ==========  ==========
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A hold margin of 15 ps throughout (layout 1) added 10,454 hold buffers, 7.0% of the cell area. The margins at
+  the tree and at global routing went back to 5 ps, and the ECO stage now repairs hold below 8 ps to 10 ps.
+* Sign-off's design check allows 12 testbench runs, and the first run list had 14 (11 runs and three random
+  starts). The grade keeps 12: the random starts are the workload (seed 4), edges (seed 1), reset_core (seed 9)
+  and reset_host (seed 12). Seeds 1, 9 and 12 fired lmu_timebase's carry_ahead assertion before reset on
+  release 1.1's RTL, and pass on the grade's.
+* The first round's multiplier kept the carry-propagate add in the partial stage, and the second round's moved
+  the whole 17-row compression there (layout 4, +10.0 ps). The third round registers three rows and leaves the
+  last carry-save level and the add to the product stage (layout 6, +27.6 ps).
+* A setup margin of 15 ps in the repairs at placement, after the tree and at global routing (a scratch layout
+  of layout 4's RTL) read +26.2 ps placed but +8.4 ps routed, with SLVT at 16.7%. Routing loses the margin, so
+  the grade repairs setup on the routed database instead (ECO setup floor 15 ps, margin 20 ps).
+* The register mean moved between 299.8 and 341 ps (clock tree estimates) from one placement to the next under
+  the same settings. Buffer distance, leaf cluster size, buffer list, slew aim and skew bound each moved it by
+  up to 20 ps in either direction on different placements, and copying the clock gates made it later. The
+  registers arrive about the offset after the SRAM that the tree reaches last. An ideal offset of 90 ps in
+  place of 97 gave 307.7, 308.6 and 316.6 ps on layouts 4, 3 and 5's placements, against 320.3, 306.6 and
+  341.0 ps, the smallest worst case of the settings tried. The hold uncertainty at the SRAM pins keeps the
+  window's early bound (50.5 ps on layout 6) clear of the smaller offsets.
+
+First whole sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on layout 6 in the working copy (commit 31a7557) gave SIGNOFF PASS for
+lmu_1500 with 29 checks passed, and every own script passed but the four-state run:
+
+.. code-block:: text
+
+   pass signoff       1350 s  SIGNOFF PASS lmu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   FAIL xprop            4 s  xprop rtl: FAIL (build/lmu_1500/checks/xprop_rtl.log) xprop synth: FAIL ...
+   ERROR: build/lmu_1500/src/tests/xprop_tb.sv:147: rpt_last is X at 27010, core_clk edge
+
+Its figures: setup +22.0 ps, hold +12.2 ps, 287.3 mW, die 47,428.2 um2. The report port's output pair loads
+its last flags only when the FIFO side fills an entry, so rpt_last stayed unknown from reset until the first
+report, where release 1.1's output register loaded the FIFO's flag in every idle cycle. The interface gives
+rpt_last a meaning only with rpt_valid, and the testbench passed, but the project requires every control output
+to be known after reset. The two last flags are now reset. This is the one RTL change after the freeze.

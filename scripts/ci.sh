@@ -25,8 +25,8 @@ step tables python3 model/gen_tables.py
 # generated cases match their generator
 step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases'
 
-# function: lock, design, bench, coverage and mutants
-step function signoff run signoff/lmu.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
+# release 1.0's function: lock, design, bench and coverage (its mutants run in its own sign-off)
+step function signoff run signoff/lmu.toml --only lock,design,bench,coverage --out build/signoff-function -j 8
 
 # the flow at full size through detailed routing and the ECO stage, its checks and the early sign-off run
 step flow make eco
@@ -42,9 +42,10 @@ step early make early
 step handoff make handoff-release-1.0
 step rebuilt signoff run signoff/lmu.toml --only rebuilt --out build/signoff-rebuilt
 
-# release 1.1: the patched copy's function, then the ECO on release 1.0's database and its checks
+# release 1.1: the patched copy's function (mutants as for release 1.0), then the ECO on release 1.0's database
+# and its checks
 step offset-source make offset-source
-step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage,mutants \
+step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage \
   --out build/signoff-offset-function -j 8
 step offset-flow make offset
 step offset-frozen make offset-frozen-check
