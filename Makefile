@@ -181,7 +181,9 @@ $(BUILD)/reports/clock_%.tsv: $(BUILD)/eco.odb scripts/clock_report.tcl flow/set
 
 SKEW_TABLE := doc/skew_table.rst
 # the table names its layout by the stamp of the flow's inputs, so that a rebuild of the same inputs gives the same table
-skew_table = python3 scripts/skew_table.py "ECO-stage database of build stamp $$(cut -c1-12 $(BUILD)/eco.sum)" \
+# SRAM_WINDOW: a grade's own SRAM offset window, EARLY,LATE in ps
+SRAM_WINDOW ?=
+skew_table = python3 scripts/skew_table.py $(if $(SRAM_WINDOW),--window=$(SRAM_WINDOW)) "ECO-stage database of build stamp $$(cut -c1-12 $(BUILD)/eco.sum)" \
 	$(BUILD)/reports/clock_ss_func.tsv $(BUILD)/reports/clock_ff_func.tsv $(BUILD)/reports/clock_ss_shift.tsv \
 	$(BUILD)/reports/clock_ff_shift.tsv $(1) signoff/pending
 

@@ -348,13 +348,13 @@ plan was then fixed as below.
        gives, not inverted.
      - low
      - The derivation is corrected. The hold repairs take 40 ps of hold uncertainty at the SRAM clock pins, so
-       the least early offset falls to about 50 ps, and the grade keeps release 1.1's window of 60 to 100 ps.
+       the least early offset falls to 32.8 ps on the final layout, and the grade's window is 45 to 90 ps.
      - ``make grade-clock-report`` (sram_window_basis on the grade's routed database)
    * - G6
      - The trial's register mean was 303.6 ps against the nominal insertion of 300 ps, and the plan had no fix.
      - medium
      - The grade's tree places buffers up to 100 um apart, fills leaf clusters to 30 sinks and takes an ideal
-       SRAM offset of 90 ps, because the registers arrive about the offset after the last SRAM.
+       SRAM offset of 80 ps, because the registers arrive about the offset after the last SRAM.
      - ``make grade-clock-report`` (nominal_insertion)
    * - G7
      - The ECO stage repaired only negative hold and left +4.8 ps at FF in the trial, below the grade's 6 ps.

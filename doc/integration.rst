@@ -3,22 +3,129 @@ Wivenhoe-LMU integration
 
 ``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
 hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
-core_clk at 1.35 GHz (740.7 ps), its AHB-Lite register side runs on hclk at
+core_clk at 1.5 GHz (666.6 ps) in release 1.2 and 1.35 GHz (740.7 ps) in
+releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at
 2.5 ns, and every register lies on one of 16 scan chains. The block is handed
 to chip integration as a routed layout with constraints for two modes (func and
 shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-Every figure in this document comes from the final layout, build stamp
-f1ef89ebc3cc (the hash of the flow's inputs), and from the closure run that
-built and checked it (runs/closure.rst), whose figures release 1.0 repeated.
+The sections 1.5 GHz grade and Release 1.1 give the figures of releases 1.2
+and 1.1. Every other figure in this document is release 1.0's and comes from
+its final layout, build stamp f1ef89ebc3cc (the hash of the flow's inputs, whose
+shared scripts have changed since, so that the same DEF now carries another
+stamp), and from the closure run that built and checked it (runs/closure.rst).
 Each section keeps the figures taken from the layout's reports in one place, at
 its end, with the report that gives each of them.
+
+1.5 GHz grade
+-------------
+
+Release 1.2 is the 1.5 GHz grade, ``lmu_1500``, and is the block to integrate. Its function, ports, registers,
+hclk, scan_clk and budgets are release 1.1's, with core_clk at 666.6 ps. It is a new implementation from the
+RTL (specification, 1.5 GHz grade), so its outline, pin positions, clock tree and figures are its own. The pins
+keep release 1.1's order on every edge, placed by the same script on the larger outline. Its views are built by
+``make handoff`` into build/lmu_1500/handoff/, and its LEF and Liberty are committed in views/lmu_1500/. The
+figures below are those of the database of build stamp c6694f9890fc, from the release run (runs/release_1.2.rst).
+
+Its RTL adds registers in five units, all on core_clk behind the clock gates that their neighbours use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers added
+   * - ``lmu_lane`` (accumulator sections, held carries, first-product flags)
+     - 9 a lane, 261 in all, behind the lanes' clock gate
+   * - ``lmu_leading_edge`` (magnitude stage, multiplier rows, pair registers)
+     - behind the engine's clock gate
+   * - ``lmu_replica`` (pair sums, slot copies, older samples)
+     - behind the build gate
+   * - ``lmu_capture`` (compare pieces)
+     - on core_clk
+   * - ``lmu_formatter`` (output pair)
+     - on core_clk
+
+The synthesized netlist has 13,548 scan flops. Scan chains, from the grade's chain report
+(build/lmu_1500/reports/scan_chains.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 2, 4, 6, 8, 10, 12
+     - core_clk
+     - 831
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - core_clk
+     - 832
+   * - 15
+     - hclk
+     - 1,075
+
+A shift of 1,075 cycles fills every chain. A chain of odd length returns the complement.
+
+Spare cells. 24 groups stand in two rows across the datapath band (specification, 1.5 GHz grade, Spare cells),
+every 25 um from x = 14.7 um, at y = 66 and 88 um. Groups 16 to 19 (x = 214.7 and 239.7 um) hold the hclk flops. Each group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1,
+one XOR2x1 and one BUFx4 (RVT), a TIELOx1 whose output ties every input of the group, and one scan flop
+(SDFHx1, LVT) with D, SI and SE tied low, clocked from the tree. The cells are named ``spare_<group>_<index>``,
+``spare_<group>_tie`` and ``spare_<group>_flop``; the gates and tie cells are dont_touch and drive nothing,
+and the flops are on no chain. They are left out of every cell count of the project, and sign-off counts them
+as cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (the grade)
+     - release 1.1
+   * - core_clk period
+     - 666.6 ps
+     - 740.7 ps
+   * - worst setup slack, sign-off, SS
+     - +25.1 ps
+     - +24.4 ps
+   * - worst hold slack, sign-off, FF
+     - +12.3 ps
+     - +5.6 ps
+   * - core_clk register mean at SS, every register / port registers
+     - 291.7 ps / 290.7 ps
+     - 297.6 ps / 301.1 ps
+   * - core_clk register spread at SS
+     - 13.3 ps
+     - 24.9 ps
+   * - SRAM offsets at SS
+     - 61.1 to 76.8 ps early (window 45 to 90 ps)
+     - 81.0 to 90.8 ps early
+   * - hold buffers
+     - 4.46% of standard-cell area (6,556 buffers)
+     - 2.77% of standard-cell area
+   * - SLVT share of routed cells
+     - 14.5%
+     - 6.2%
+   * - routed cells, standard-cell area
+     - 80,302 placed (288 of them spares), 11,903.3 um2 with the spares
+     - 76,413, 11,382.6 um2
+   * - core, die
+     - 300.83 x 150.12 um, 305.15 x 154.44 um
+     - 299.86 x 147.96 um, 304.18 x 152.28 um
+   * - power at SS on the workload run, estimate
+     - 288.0 mW, of which 246.2 mW SRAMs
+     - 264.6 mW
+   * - static drop at SS, estimate
+     - 18.2 mV, 2.89%
+     - 14.5 mV, 2.30%
+
+Power and static drop are estimates, as for release 1.1. A neighbour's tree must match the port registers' mean
+of the grade (290.7 ps at SS). The grade keeps at least 6 ps of hold at FF in both modes for the 4 to 6 ps by
+which flat timing at a top reads worse.
 
 Release 1.1
 -----------
 
-Release 1.1 is the block to integrate. It adds a search offset for each site
+Release 1.1 adds a search offset for each site
 (interface specification, registers OFFSET01 and OFFSET23, ERROR bit 4, and
 15-bit arrivals in report word 1) as a functional ECO on release 1.0's final
 layout. The ECO keeps release 1.0's pins and their order, the outline, the

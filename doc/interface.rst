@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 740.7 ps
+     - core clock, 740.7 ps (666.6 ps in the 1.5 GHz grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -524,7 +524,8 @@ Minimum lengths:
      - the reset must reach hclk (up to 4 core_clk cycles through the
        synchroniser and 3 hclk cycles), drop the host's request, and let the
        core see the request low (3 core_clk cycles) before its own reset ends:
-       about 13 ns, or 18 cycles, plus margin
+       about 13 ns, or 18 cycles, plus margin (20 cycles at the 1.5 GHz
+       grade's 666.6 ps)
    * - hresetn
      - 2 hclk cycles
      - one cycle clears lmu_host; the second lets the core's flag synchroniser

@@ -728,24 +728,27 @@ from every input setup slack at equal cells. At release 1.1's cells, replica
 bank 1's address (81.1 ps at an offset of 86.4 ps at 740.7 ps) would keep 7 ps,
 so the most early offset would be 73 ps and the window 57 to 73 ps, below
 release 1.1's offsets of 81 to 91 ps and the tree builder's ideal offset of 97
-ps. The grade restores the window in two steps.
+ps. The grade restores the window in three steps.
 
 * The SRAM input paths are sized for the new period, which release 1.1 never
   needed. In the trial the same seven-level decode and its driver take 325 ps
-  instead of 387 ps and keep 63.7 ps at an offset of about 90 ps, so the most
-  early offset is 133.7 ps and the cap of 100 ps applies.
-* The least early offset was 61.8 ps in the trial and up to 66.8 ps on the
-  grade's first layouts, too close to the 60 ps edge. The hold repairs after
-  the tree and at global routing therefore take a hold uncertainty of 40 ps at
-  the SRAM clock pins in place of the clock's 10 ps, so that the SRAM inputs
-  keep about 30 ps more hold at FF, at the cost of a few hundred hold buffers
-  on paths whose setup keeps over 50 ps. On the grade's sixth layout the least
-  early offset fell to 50.5 ps.
+  instead of 387 ps and keep 63.7 ps at an offset of about 90 ps.
+* The hold repairs after the tree and at global routing take a hold uncertainty
+  of 40 ps at the SRAM clock pins in place of the clock's 10 ps, so that the
+  SRAM inputs keep about 30 ps more hold at FF, at the cost of a few hundred
+  hold buffers on paths whose setup keeps 50 ps or more. The least early offset
+  fell from 61.8 to 66.8 ps on the trial and the first layouts to 32.8 ps on
+  the final one.
+* The tree builder is given an ideal offset of 80 ps instead of 97 (Clock tree
+  of the grade).
 
-The grade's window is therefore release 1.1's, 60 to 100 ps. Registers beside
-the macro inputs were not needed, and would have added a cycle to every bank's
-read latency, which the correlator's and engine's fixed schedules do not allow
-without a redesign of their address paths.
+On the final layout the least early offset is 32.8 ps and the most early one
+97.8 ps, and the routed offsets lie at 61 to 77 ps. The grade's window is 45
+to 90 ps, which keeps about 10 ps from each bound and from the offsets. The
+clock report checks every layout against it. Registers beside the macro inputs
+were not needed, and would have added a cycle to every bank's read latency,
+which the correlator's and engine's fixed schedules do not allow without a
+redesign of their address paths.
 
 Clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,11 +758,12 @@ reaches last, because the tree builder builds the offset as early arrival at
 every SRAM. In the trial they arrived 303.6 ps after the root at SS, above the
 nominal insertion of 300 ps. The grade's tree builder may place its buffers up
 to 100 um apart instead of 80, fills its leaf clusters to 30 sinks, and is given
-an ideal offset of 90 ps instead of 97. The register mean on the routed layouts
-went from 302.0 ps (buffers 100 um apart alone) and 322.0 ps (with the clusters)
-to 294.4 ps with the smaller offset, with the SRAM offsets at 70 to 85 ps
-(runs/grade_1500.rst). The limits of the section Clock tree hold for the grade
-unchanged.
+an ideal SRAM offset of 80 ps. On one placement the register mean on the tree's
+own estimates was 329.2, 326.4, 310.2 and 293.7 ps at ideal offsets of 90, 85,
+80 and 75 ps. On the routed layouts it went from 302.0 ps (buffers 100 um
+apart), 299.8 and 322.0 ps (clusters of 30) and 294.4 and 306.0 ps (ideal
+offset 90 ps) to 291.7 ps at 80 ps (runs/grade_1500.rst). The other limits of
+the section Clock tree hold for the grade unchanged.
 
 Hold
 ~~~~
@@ -812,3 +816,9 @@ standard cells with scan), and the floorplan at 63% gives a core of 302.78 x
 sign-off configuration bounds the die area at 47,430 um2. On the layout that
 froze it, the placed design read +17.7 ps of setup at SS with scan flops, clock
 gates, OCV and the uncertainties in (runs/grade_1500.rst).
+
+One change followed the freeze: the report pair's two last flags took a reset,
+because the four-state run found rpt_last unknown after reset (runs/grade_1500.rst,
+first whole sign-off). Its netlist holds 69,014 cells by sign-off's count, and
+the core is 300.83 x 150.12 um and the die 305.15 x 154.44 um (47,128 um2),
+within the bound.

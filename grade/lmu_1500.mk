@@ -5,7 +5,7 @@ GRADE_SOURCE := $(GRADE)/src
 GRADE_PATCH := grade/lmu_1500.patch
 GRADE_VARIABLES := BUILD=$(GRADE) DESIGN=grade/design.json RTL_INCLUDE=$(GRADE_SOURCE)/rtl \
 	FUNC_SDC=constraints/lmu_1500/func.sdc FLOW_SETUP=flow/lmu_1500/setup.tcl \
-	SKEW_TABLE=doc/skew_table_1500.rst HOLD_FLOOR=6 SIGNOFF_CONFIG=lmu_1500 \
+	SKEW_TABLE=doc/skew_table_1500.rst SRAM_WINDOW=-90,-45 HOLD_FLOOR=6 SIGNOFF_CONFIG=lmu_1500 \
 	XPROP_BENCH=$(GRADE_SOURCE)/tests/xprop_tb.sv SCAN_BENCH=$(GRADE_SOURCE)/tests/scan_shift_tb.sv
 grade_make = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 

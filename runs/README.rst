@@ -29,6 +29,10 @@ eco_offset.rst         ECO, first patch +6.5       0           -3.8      none   
 eco_offset.rst         ECO, routed      +18.9      0           +6.1      none        0      11,383
 eco_offset.rst         whole sign-off   +24.4      0           +5.6      none        0      11,383
 release_1.1.rst        whole sign-off   +24.4      0           +5.6      none        0      11,383
+grade_1500.rst         trial, ECO       +6.4       0           +4.8      none        0      11,447
+grade_1500.rst         layout 6, ECO    +20.2      0           +12.3     none        0      11,843
+grade_1500.rst         whole sign-off   +22.0      0           +12.2     none        0      12,052
+grade_1500.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -38,7 +42,10 @@ constraints read again after extraction: the flow's own report, and the closure 
 fresh clone, and the release run of release 1.0 (commit 1e29e7d). drc_seeds.rst records three further DRC draws on
 its GDS. The last four rows are release 1.1, the ECO for search offsets on that database: the first patch, whose
 router left 4,476 violations in the host's corner, the final ECO stages' own report, the whole sign-off run with
-``--record`` in the working copy, and the release run of commit e951d14 from a fresh clone (runs/release_1.1.rst). ``floorplan_check.rst`` and
+``--record`` in the working copy, and the release run of commit e951d14 from a fresh clone (runs/release_1.1.rst). The four rows after them are the 1.5 GHz grade, lmu_1500 at 666.6 ps (runs/grade_1500.rst): the trial of
+release 1.1's RTL with release 1.0's flow, the sixth layout's own report, its whole sign-off, and the whole
+sign-off of the final layout (layout 8) with ``--record``; the last two include the spare cells in the area.
+``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
 

@@ -162,6 +162,20 @@ report of the routed database.
      - +20.2 / +12.3
      - 294.4 ps, 71 to 85 ps
      - 3.94%, 10.0%
+   * - 7
+     - the report pair's last flags reset (after the first whole sign-off); the netlist and outline changed
+     - not read
+     - +11.7 / +2.0
+     - +20.5 / +12.1
+     - 306.0 ps (fails 300), 75 to 87 ps
+     - not measured
+   * - 8
+     - ideal SRAM offset 80 ps; the grade's SRAM window 45 to 90 ps
+     - not read
+     - +5.7 / +3.6
+     - +19.9 / +12.5
+     - 291.7 ps, 61 to 77 ps
+     - 4.46%, not read
 
 The worst routed path of each class, after the ECO stage:
 
@@ -203,18 +217,33 @@ What failed on the way
   place of 97 gave 307.7, 308.6 and 316.6 ps on layouts 4, 3 and 5's placements, against 320.3, 306.6 and
   341.0 ps, the smallest worst case of the settings tried. The hold uncertainty at the SRAM pins keeps the
   window's early bound (50.5 ps on layout 6) clear of the smaller offsets.
+* Layout 7, after a change of two registers, placed differently and read 306.0 ps. On its placement the tree's
+  own estimate of the register mean was 329.2, 326.4, 310.2 and 293.7 ps at ideal offsets of 90, 85, 80 and 75
+  ps, with the SRAMs' earliest arrival falling from 244.7 to 222.5 ps with them. Layout 8 took 80 ps and read
+  291.7 ps. Its offsets (61.1 to 76.8 ps) left release 1.1's window of 60 to 100 ps with 1 ps, and the
+  window's basis failed on the early side:
+
+  .. code-block:: text
+
+     FAIL sram_window_basis: this layout allows offsets from -97.8 to -32.8 ps at SS (input hold at FF and
+          input setup at SS each keep 20 ps of slack); the window is -100 to -60
+
+  The hold uncertainty at the SRAM pins moved the least early offset to 32.8 ps, and the added hold buffers
+  took the most early one below 100 ps. The grade's window is set from these bounds at 45 to 90 ps
+  (specification, SRAM offset window at 666.6 ps).
 
 First whole sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record`` on layout 6 in the working copy (commit 31a7557) gave SIGNOFF PASS for
-lmu_1500 with 29 checks passed, and every own script passed but the four-state run:
+lmu_1500 with 29 checks passed, and every own script passed but the four-state run and the equivalence proof:
 
 .. code-block:: text
 
    pass signoff       1350 s  SIGNOFF PASS lmu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
    FAIL xprop            4 s  xprop rtl: FAIL (build/lmu_1500/checks/xprop_rtl.log) xprop synth: FAIL ...
    ERROR: build/lmu_1500/src/tests/xprop_tb.sv:147: rpt_last is X at 27010, core_clk edge
+   FAIL equivalence    705 s  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
 Its figures: setup +22.0 ps, hold +12.2 ps, 287.3 mW, die 47,428.2 um2. The report port's output pair loads
 its last flags only when the FIFO side fills an entry, so rpt_last stayed unknown from reset until the first

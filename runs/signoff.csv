@@ -15,6 +15,22 @@ lmu,setup_slack_ns,0.028268
 lmu,synth_cells,66080
 lmu,timed_endpoints,54968
 lmu,wire_length_um,526193
+lmu_1500,bench_correlation_cycles,3101
+lmu_1500,bench_lanes,29
+lmu_1500,cell_area_um2,11903.3
+lmu_1500,core_area_um2,45161.2
+lmu_1500,correlation_cycles_at_24_lanes,3747.04
+lmu_1500,die_area_um2,47128
+lmu_1500,excepted_endpoints,1931
+lmu_1500,exceptions,13
+lmu_1500,hold_slack_ns,0.012292
+lmu_1500,max_delays_ns,2.4332
+lmu_1500,period_ns,0.6666
+lmu_1500,power_mw,287.961
+lmu_1500,setup_slack_ns,0.025091
+lmu_1500,synth_cells,69014
+lmu_1500,timed_endpoints,58496
+lmu_1500,wire_length_um,544015
 lmu_offset,bench_correlation_cycles,3101
 lmu_offset,bench_lanes,29
 lmu_offset,cell_area_um2,11382.6
