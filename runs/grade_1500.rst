@@ -250,3 +250,41 @@ its last flags only when the FIFO side fills an entry, so rpt_last stayed unknow
 report, where release 1.1's output register loaded the FIFO's flag in every idle cycle. The interface gives
 rpt_last a meaning only with rpt_valid, and the testbench passed, but the project requires every control output
 to be known after reset. The two last flags are now reset. This is the one RTL change after the freeze.
+
+Final layout
+~~~~~~~~~~~~
+
+Layout 8 is the final layout (build stamp c6694f9890fc). ``make signoff SIGNOFF_FLAGS=--record`` in the working
+copy (commit 1b3551f with the final settings uncommitted, committed in a9362c3) gave:
+
+.. code-block:: text
+
+   pass signoff        990 s  SIGNOFF PASS lmu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   pass clock-report     2 s  clock plan: pass pass skew_table: doc/skew_table_1500.rst equals the table of this database
+   pass hold-share       3 s  hold buffers 6556, 529.3 um2 of 11868.7 um2 standard-cell area, 4.46% (limit 6.0%)
+   pass xprop            9 s  xprop rtl: pass xprop synth: pass xprop route: pass
+   FAIL equivalence    661 s  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+   pass lane-test        0 s  LANE PASS
+   pass capture-test     1 s  CAPTURE PASS
+
+Setup +25.1 ps at SS, hold +12.3 ps at FF in both modes, 288.0 mW (246.2 mW counted to the SRAMs), static drop
+18.2 mV (2.89%), die 47,128 um2, SLVT 14.5% of the routed cells, 80,302 placed cells. Sign-off's mutant run
+caught 28 of 30 (93.3%); survivor 6 sets the replica's early operand select's IDLE term to 0, which changes only
+an operand that is then multiplied by a cleared sample, and survivor 19 is caught by ``make
+grade-capture-test``, the grade's own test of the capture compares (seen to fail on that mutant and on two
+others).
+
+The project's own equivalence proof did not decide on the grade. The same job decides on releases 1.0 and 1.1.
+The verdicts of the four settings tried, each on the grade's database or its synthesized netlist:
+
+=======================================================  ==============  =====================================
+Job                                                      Netlist         Verdict
+=======================================================  ==============  =====================================
+release's job: free registers, mode replace              routed          INCONCLUSIVE, no relation found
+release's job                                            synthesized     INCONCLUSIVE, no relation found
+registers paired one to one                              routed          INCONCLUSIVE, 24,992 without partner
+resets named (core_rst_n, hresetn, 30 cycles)            routed          INCONCLUSIVE, no relation found
+resets named, registers chosen after reset               routed          INCONCLUSIVE, no relation found
+=======================================================  ==============  =====================================
+
+The item stands in signoff/pending as ``grade_equivalence``. ``make signoff`` and CI count it as open.

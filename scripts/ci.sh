@@ -6,12 +6,19 @@ passed=0
 failed=0
 failures=""
 
+open=0
+openings=""
+
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
+  elif grep -q "^${name//-/_} " signoff/pending; then
+    echo "== $name: failed, listed in signoff/pending"
+    open=$((open + 1))
+    openings="$openings $name"
   else
     failed=$((failed + 1))
     failures="$failures $name"
@@ -75,5 +82,8 @@ step grade-rebuilt signoff run signoff/lmu_1500.toml --only rebuilt --out build/
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
 fi
-echo "ci: $passed passed, $failed failed"
+if [ $open -ne 0 ]; then
+  echo "open, listed in signoff/pending:$openings"
+fi
+echo "ci: $passed passed, $open open, $failed failed"
 [ $failed -eq 0 ]

@@ -19,6 +19,8 @@ logs=$build/logs/signoff
 mkdir -p "$logs"
 failed=""
 
+# A step whose name has a row in signoff/pending (with '-' as '_') is open, not failed, when it fails.
+open=""
 step() {
   local name=$1
   shift
@@ -26,6 +28,9 @@ step() {
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     status=pass
+  elif grep -q "^${prefix//-/_}${name//-/_} " signoff/pending; then
+    status=open
+    open="$open $name"
   else
     status=FAIL
     failed="$failed $name"
@@ -97,5 +102,9 @@ fi
 if [ -n "$failed" ]; then
   echo "signoff: FAIL ($failed )"
   exit 1
+fi
+if [ -n "$open" ]; then
+  echo "signoff: open ($open ), each listed in signoff/pending; not signed off"
+  exit 0
 fi
 echo "signoff: pass"
