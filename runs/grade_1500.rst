@@ -274,7 +274,7 @@ an operand that is then multiplied by a cleared sample, and survivor 19 is caugh
 grade-capture-test``, the grade's own test of the capture compares (seen to fail on that mutant and on two
 others).
 
-The project's own equivalence proof did not decide on the grade. The same job decides on releases 1.0 and 1.1.
+The project's own equivalence proof did not decide on the grade. The same job decided on releases 1.0 and 1.1 in their release runs.
 The verdicts of the four settings tried, each on the grade's database or its synthesized netlist:
 
 =======================================================  ==============  =====================================
