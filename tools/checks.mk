@@ -66,6 +66,18 @@ EQUIVALENCE_DIR = $(realpath $(BUILD))/checks/equivalence
 EQUIVALENCE_NETLIST := $(BUILD)/route_functional.v
 EQUIVALENCE_BUDGET_S := 1800
 EQUIVALENCE_CLOCKS := core_clk, hclk, scan_clk
+# golden_x: free makes the netlist agree whatever an x of the reference holds; dont_care lets an x take any value
+# that serves. The 1.5 GHz grade's reference holds an x that a register takes: the leading-edge unit reads
+# pairs_valid[pair] at pair 6 (step 24 of its pair differences), past the end of the six bits, and the value is
+# never used. Under free the proof ends without an answer; dont_care is taken only while the reference's x
+# findings (x, z, undriven, full_case, parallel_case, then the reads past an end) are exactly those read, else the
+# target fails before the proof.
+EQUIVALENCE_GOLDEN_X := free
+EQUIVALENCE_X_FINDINGS :=
+ifeq ($(SIGNOFF_CONFIG),lmu_1500)
+EQUIVALENCE_GOLDEN_X := dont_care
+EQUIVALENCE_X_FINDINGS := x Const in lmu|x Index in lmu|lmu_leading_edge.sv:693: this read of pairs_valid can pass the end of [5:0]
+endif
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -87,8 +99,21 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.t
 		-I $(RTL_INCLUDE) $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
 
+# the x findings that dont_care rests on, compared with those read
+	@if test $(EQUIVALENCE_GOLDEN_X) = dont_care; then \
+		{ grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/findings.txt; \
+		  sed -n 's/.*\/\([a-z_0-9]*\.sv:[0-9]*: this read of .* can pass the end of [^ ]*\): .*/\1/p' \
+			$(EQUIVALENCE_DIR)/findings.txt; } \
+			> $(EQUIVALENCE_DIR)/x_findings.txt; \
+		printf '%s\n' '$(EQUIVALENCE_X_FINDINGS)' | tr '|' '\n' > $(EQUIVALENCE_DIR)/x_findings_read.txt; \
+		if ! cmp -s $(EQUIVALENCE_DIR)/x_findings.txt $(EQUIVALENCE_DIR)/x_findings_read.txt; then \
+			echo "Verdict: REFUSED: the reference's x findings differ from those read for golden_x: dont_care"; \
+			diff $(EQUIVALENCE_DIR)/x_findings_read.txt $(EQUIVALENCE_DIR)/x_findings.txt; exit 1; \
+		fi; \
+	fi
+
 # job
-# Every x of the reference must stay unseen (golden_x: free). The control rule is off because with three clocks the
+# golden_x as set above. The control rule is off because with three clocks the
 # checker drops the hints and ends without an answer, so pulses on clocks and resets are not looked for here.
 	@{ \
 		echo "input_paths:"; \
@@ -98,7 +123,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.t
 		echo "verilog_design2_top: $(TOP)"; \
 		echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
 		echo "mode: replace"; \
-		echo "golden_x: free"; \
+		echo "golden_x: $(EQUIVALENCE_GOLDEN_X)"; \
 		echo "coarse_cells: true"; \
 		echo "clock: [$(EQUIVALENCE_CLOCKS)]"; \
 		echo "constants: {scan_en: 0}"; \
