@@ -287,4 +287,16 @@ resets named (core_rst_n, hresetn, 30 cycles)            routed          INCONCL
 resets named, registers chosen after reset               routed          INCONCLUSIVE, no relation found
 =======================================================  ==============  =====================================
 
-The item stands in signoff/pending as ``grade_equivalence``. ``make signoff`` and CI count it as open.
+The item stood in signoff/pending as ``grade_equivalence`` for release 1.2's first cut (commit cc06746), and
+``make signoff`` and CI counted it as open.
+
+The cause, found in the next session: the grade's reference holds an x that the first cut's job did not allow.
+The leading-edge unit loads ``pair_valid <= pairs_valid[pair]`` at the last step of its pair state with ``pair``
+at 6, past the end of the six valid bits; the RTL gives x there, the netlist some value, and the register is
+overwritten at the first step of the next job before it is read. The reference writer lists it (``x Index``, a
+read past an end), and the jobs above all asked the netlist to agree with every value of that x. The proof job of
+the grade now lets the reference's x take the value that serves, and takes that setting only while the
+reference's x findings are exactly the three that were read; the proof of the final netlist then passes in 13 s,
+and fails on a spoiled output (not equivalent), a spoiled inner gate (no answer) and a changed list of findings
+(refused before the proof). The runs and the settings are in tools/README.rst (The 1.5 GHz grade's proof). The
+database is unchanged; the row is removed, and the release run of the new commit is in runs/release_1.2.rst.
