@@ -830,6 +830,16 @@ the Liberty models are also committed under views/.
    * - hold-buffer figure
      - the hold-buffer share of the final netlist
 
+Each Liberty model is written in a timing session of its own, with only that
+corner's cell libraries loaded and from the functional constraints without
+their driving-cell lines, so the FF model carries the fast corner's delays and
+no driving cell's delay. With both corners loaded the fast model would take the
+slow clock-to-output and hide hold misses at the top. The committed models
+show it: the first row of sout_valid's clock-to-output table reads 250.9 to
+362.8 ps at FF against 442.5 to 682.7 ps at SS for release 1.2 (views/lmu_1500),
+221.4 to 348.5 against 382.4 to 683.3 ps for release 1.1 and 220.6 to 347.7
+against 381.1 to 682.0 ps for release 1.0.
+
 The Liberty models were timed against the flat block in a one-instance wrapper
 with the block's own constraints, and every port group's worst slack agreed
 within 1.0 ps at SS and FF (largest difference 0.73 ps). Two properties of the

@@ -34,6 +34,7 @@ grade_1500.rst         layout 6, ECO    +20.2      0           +12.3     none   
 grade_1500.rst         whole sign-off   +22.0      0           +12.2     none        0      12,052
 grade_1500.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
 release_1.2.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
+release_1.2.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -46,7 +47,8 @@ router left 4,476 violations in the host's corner, the final ECO stages' own rep
 ``--record`` in the working copy, and the release run of commit e951d14 from a fresh clone (runs/release_1.1.rst). The four rows after them are the 1.5 GHz grade, lmu_1500 at 666.6 ps (runs/grade_1500.rst): the trial of
 release 1.1's RTL with release 1.0's flow, the sixth layout's own report, its whole sign-off, and the whole
 sign-off of the final layout (layout 8) with ``--record``; the last two include the spare cells in the area.
-The last row is the release run of release 1.2 (commit cc06746) from a fresh clone (runs/release_1.2.rst).
+The last two rows are the release runs of release 1.2 from fresh clones: its first cut (commit cc06746), whose own
+equivalence proof stayed undecided, and the signed-off commit 0dcda03 (runs/release_1.2.rst).
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
