@@ -85,9 +85,10 @@ $(NETLIST): $(BUILD)/synth.sum
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(BUILD)/synth $(call run_synthesis,$(BUILD)/synth/synth.log)
 	mv $@.new $@
 
-# Release 1.1's build folder gets its database from the ECO stages (eco/offset.mk), never from these rules, also
-# in the sub-makes that run release 1.0's checks on it. The 1.5 GHz grade (grade/lmu_1500.mk) uses them.
-ifneq ($(BUILD),build/$(TOP)_offset)
+# The build folders of releases 1.1 and 1.3 get their databases from their ECO stages (eco/offset.mk,
+# status/status.mk), never from these rules, also in the sub-makes that run release 1.0's checks on them. The
+# 1.5 GHz grade (grade/lmu_1500.mk) uses them.
+ifeq ($(filter $(BUILD),build/$(TOP)_offset build/$(TOP)_1500_status),)
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(NETLIST)
@@ -143,7 +144,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(FINAL)/$(TOP).gds
-ifneq ($(BUILD),build/$(TOP)_offset)
+ifeq ($(filter $(BUILD),build/$(TOP)_offset build/$(TOP)_1500_status),)
 $(FINAL)/$(TOP).gds: $(BUILD)/eco.odb scripts/def_to_gds.py
 	@mkdir -p $(FINAL)
 	cp $(BUILD)/eco.def $(FINAL)/$(TOP).def
@@ -155,6 +156,10 @@ endif
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=
 signoff:
+	scripts/signoff.sh lmu_1500_status $(SIGNOFF_FLAGS)
+
+# release 1.2's whole sign-off on the grade's database
+signoff-release-1.2:
 	scripts/signoff.sh lmu_1500 $(SIGNOFF_FLAGS)
 
 # release 1.1's whole sign-off on the ECO database
@@ -219,7 +224,7 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff signoff-release-1.0 signoff-release-1.1 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: gds signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
@@ -227,3 +232,4 @@ include tools/eco.mk
 include eco/offset.mk
 include eco/targets.mk
 include grade/lmu_1500.mk
+include status/status.mk

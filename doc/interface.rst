@@ -430,28 +430,52 @@ STATUS:
    * - 15:8
      - REPORTS
      - reports completed on the stream since the core reset, modulo 256
+   * - 16
+     - REPORT_WAITING
+     - a report word was on the stream and not yet taken (rpt_valid at 1) at
+       the core's last status refresh
 
 Bits 0 to 2 are the host side's own state, and a read whose address phase is
 in the data phase of a submit or LOAD_ARM write still sees them as they were
-before it. Bits 3 to 15 and PPS_LO and PPS_HI are a copy of the core's status,
-refreshed by the status handshake. The core loads a holding register as it
-raises the status request, and the host copies that register in the cycle
-after its synchroniser shows the request. The copy is taken as a whole, so
-PPS_LO and PPS_HI read in any order within one refresh belong together. At
-hresetn and at a core reset the copy returns to 0.
+before it. Bits 3 to 16 and PPS_LO and PPS_HI are a copy of the core's status,
+refreshed by the status handshake. REPORT_WAITING is the copy of rpt_valid.
+The core loads a holding register as it raises the status request, and the
+host copies that register in the cycle after its synchroniser shows the
+request. The copy is taken as a whole, so PPS_LO and PPS_HI read in any order
+within one refresh belong together. At hresetn and at a core reset the copy
+returns to 0.
 
 A change in the core is seen by every read whose address phase begins 16 or
 more hclk cycles after the core_clk edge of the event that made it. For REPORTS
 the event is the transfer of a report's last word, and for PPS_SEEN, PPS_LO and
 PPS_HI it is the pps edge, counted from the third rising edge after pps rises.
-The bound is set by test mode, where both domains run on scan_clk and a core
-cycle is as long as an hclk cycle, the slowest ratio allowed. The status
-register changes one cycle after the event, a change that the holding register
-has just missed waits one whole round of the handshake (12 cycles, four two-flop
+For REPORT_WAITING it is the core_clk edge at which rpt_valid changes. The
+bound is set by test mode, where both domains run on scan_clk and a core cycle
+is as long as an hclk cycle, the slowest ratio allowed. The status register
+changes one cycle after the event, a change that the holding register has just
+missed waits one whole round of the handshake (12 cycles, four two-flop
 synchronisers each followed by one register), and the copy is taken 3 cycles
-after the next request rises, so 1 + 12 + 3 = 16. In functional mode the same
-path takes at most 12 hclk and 9 core_clk cycles (14.7 hclk cycles), even when
-every synchroniser takes one cycle more.
+after the next request rises, so 1 + 12 + 3 = 16. rpt_valid is itself the
+register that the holding register samples, so REPORT_WAITING takes at most
+0 + 12 + 3 = 15 cycles and is given the same bound. In functional mode the same
+path takes at most 12 hclk and 9 core_clk cycles, and 12 hclk and 8 core_clk
+cycles for REPORT_WAITING, even when every synchroniser takes one cycle more.
+That is 14.7 and 14.4 hclk cycles at 740.7 ps, and 14.4 and 14.1 hclk cycles
+at 666.6 ps.
+
+REPORT_WAITING shows rpt_valid as it was when the request of the last refresh
+rose. A value that rpt_valid keeps for 16 hclk cycles or more is seen by every
+read whose address phase begins 16 or more hclk cycles after the change that
+set it and before the next change. A read within 16 hclk cycles of a change
+may show either value. When rpt_valid changes more than once within one round
+of the handshake, only the value at the next request is copied, so a shorter
+state, such as a report taken in five consecutive cycles, may never be seen.
+REPORTS counts a report one cycle after its last word is taken, while rpt_valid
+falls at that transfer when no further word waits. A refresh can therefore show REPORT_WAITING at 0 before
+REPORTS counts the report whose last word emptied the stream. The next refresh
+shows both.
+
+REPORT_WAITING exists from release 1.3 on. In releases 1.0 to 1.2 STATUS bit 16 reads 0.
 
 ERROR:
 

@@ -822,3 +822,297 @@ because the four-state run found rpt_last unknown after reset (runs/grade_1500.r
 first whole sign-off). Its netlist holds 69,014 cells by sign-off's count, and
 the core is 300.83 x 150.12 um and the die 305.15 x 154.44 um (47,128 um2),
 within the bound.
+
+Metal-only ECO for REPORT_WAITING
+---------------------------------
+
+Release 1.3 adds STATUS bit 16, REPORT_WAITING (doc/interface.rst, STATUS), to
+release 1.2 by a metal-only ECO. Release 1.2's cells, places and base layers
+stay exactly as released, and every new gate and flop is a spare cell of the
+grade (Spare cells). The RTL and testbench change is a pair of patches in
+status/, which make applies to a copy of the grade's sources under
+build/lmu_1500_status/src. The patched RTL, synthesized with the grade's
+settings, is the reference for equivalence. The ECO is one scripted stage
+(status/eco.tcl) on release 1.2's final database, which make rebuilds from
+the grade's frozen files as before.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``lmu_host``
+     - a new input ``status_report_waiting``, taken as bit 77 of the holding
+       register, so every other holding bit keeps its index; a new hclk
+       register ``copy_report_waiting``, cleared and loaded with the other
+       copies; STATUS reads it as bit 16
+   * - ``lmu``
+     - ``status_report_waiting`` is rpt_valid
+
+The core loads the bit with the rest of the holding register as it raises the
+status request, and the host copies it under the qualified crossing that the
+other copied bits use. No other register or read changes.
+
+Gate-level function
+~~~~~~~~~~~~~~~~~~~
+
+SDFHx1 has only QN. Each spare flop stores its register's value, as the
+synthesized netlist does, so QN carries the complement and the logic reads the
+complement throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state (D)
+   * - ``status_holding[77]`` (core_clk)
+     - AOI22(edge, !rpt_valid, !edge, QN), where edge is the AND of the
+       status request's complement and its next state, which the other
+       holding bits use as their load enable
+   * - ``copy_report_waiting`` (hclk)
+     - OAI22(!load, QN of the holding flop, !hold, QN), where load and hold
+       are the other copies' enables (refresh or neither, each with hresetn
+       high and the core reset flag low). In either reset both are 0 and D is
+       0
+
+Read data bit 16 is a register whose next state was the complement of an
+AND-OR term t (t is 1 when read value bit 16 is 0 or the transfer is no read).
+Its new next state is NAND2(t, NAND2(STATUS select, NOR2(QN of the copy, no
+read))), that is the old next state or a read of STATUS with the copy set. The
+STATUS select is the existing decode of haddr[6:2] = 17 that selects REPORTS
+into bits 15:8. The inverter that formed the old next state keeps its input and
+loses its load. !rpt_valid, !load and !hold come from spare inverters.
+
+A first mapping stored each register's complement, with one AOI22 for each
+flop and a NAND2 and an OAI22 for the read, six spares in all. It met timing
+and routed clean, but the proof against the RTL pairs registers by name and
+polarity and ended without an answer (runs/eco_status.rst), so the mapping
+above, with four more spares, replaced it.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+The script finds each signal by query: rpt_valid at the input of its port
+buffer, the request edge at the AND of status_request's QN and D, the copy
+enables at pins A2 and B2 of the AND-OR gate ahead of copy_load_armed, t and
+the no-read term at the gate ahead of read data bit 16, and the STATUS select
+at pin A1 of the AND-OR gate that takes copy_report_count[7] on A2. Where a
+signal is repeated by buffers or inverters, the copy of the needed polarity
+nearest the spare pin is taken. The inverter of rpt_valid comes from the group
+nearest rpt_valid's driver, so that the port's own net gains only a short
+wire. The core group is the one nearest that inverter and both polarities of
+the edge, and the hclk group the one nearest read data bit 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cell
+     - function
+     - place (um)
+   * - 23
+     - spare_23_0, INVx2
+     - !rpt_valid
+     - 289.6, 88.2
+   * - 21 (core_clk)
+     - spare_21_flop, SDFHx1
+     - ``status_holding[77]``
+     - 265.6, 88.2
+   * - 21
+     - spare_21_6, AOI22x1
+     - its next state
+     - 264.8, 88.7
+   * - 17 (hclk)
+     - spare_17_flop, SDFHx1
+     - ``copy_report_waiting``
+     - 215.7, 88.4
+   * - 17
+     - spare_17_0, spare_17_1, INVx2
+     - !load, !hold
+     - 214.5, 88.2 and 88.97
+   * - 17
+     - spare_17_7, OAI22x1
+     - the copy's next state
+     - 215.2, 89.0
+   * - 17
+     - spare_17_4, NOR2x1
+     - a read with the copy set
+     - 214.3, 88.7
+   * - 17
+     - spare_17_2, spare_17_3, NAND2x1
+     - a read of STATUS with the copy set (inverted), and read data bit 16's
+       next state
+     - 214.8, 89.0 and 88.4
+
+Each used gate pin leaves its group's tie net. Group 17 keeps one NOR2x1, the
+AOI22x1, the XOR2x1 and the BUFx4; group 21 keeps everything but its AOI22x1
+and flop; group 23 keeps everything but one INVx2. The other 21 groups are
+untouched, with 18 core_clk flops and 3 hclk flops. Group 17 alone held every
+gate of the hclk side, so the mix served this change, with a second hclk
+group within 25 um (groups 16 and 19) for a larger one.
+
+Nets cut and joined, with each net's wire before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - signal
+     - change
+     - wire (um)
+   * - net6198
+     - request edge (BUFx3 copy)
+     - joins spare_21_6/A1
+     - 46.7 to 65.7
+   * - net5989
+     - !edge (BUFx4 copy)
+     - joins spare_21_6/B1
+     - 49.3 to 66.6
+   * - net6423
+     - rpt_valid, ahead of the port buffer
+     - joins spare_23_0/A
+     - 0.8 to 21.0
+   * - _067916_
+     - copy load
+     - joins spare_17_0/A
+     - 17.9 to 33.8
+   * - _067868_
+     - copy hold
+     - joins spare_17_1/A
+     - 60.3 to 67.1
+   * - _052635_
+     - STATUS select
+     - joins spare_17_2/B
+     - 26.0 to 36.0
+   * - _078731_
+     - t of read data bit 16
+     - joins spare_17_3/A
+     - 0.7 to 13.9
+   * - net5199
+     - no read
+     - joins spare_17_4/B
+     - 30.1 to 41.8
+   * - _078732_
+     - old next state of read data bit 16
+     - leaves its D pin
+     - 0.6 to 0
+   * - _002802_
+     - core chain 12, QN of u_capture.stamp[67]
+     - moves from stamp[331]/SI to spare_21_flop/SI
+     - 1.6 to 1.9
+   * - _011781_
+     - hclk chain, QN of u_host.burst[45]
+     - moves from burst[108]/SI to spare_17_flop/SI
+     - 6.7 to 7.2
+   * - net231, net337
+     - scan enables of stamp[331] and burst[108]
+     - join the spare flops' SE
+     - 12.1 to 12.7, 11.9 to 13.0
+   * - spare_17_low, spare_21_low, spare_23_low
+     - tie nets
+     - lose the used pins
+     - 5.1 to 1.9, 5.7 to 4.3, 4.6 to 4.5
+   * - u_host.status_report_waiting_n
+     - !rpt_valid
+     - new: spare_23_0 to spare_21_6/A2
+     - 25.8
+   * - u_host.status_holding_report_waiting_n
+     - !status_holding[77]
+     - new: spare_21_flop/QN to spare_21_6/B2, spare_17_7/A2 and
+       stamp[331]/SI
+     - 54.1
+   * - u_host.copy_report_waiting_n
+     - !copy_report_waiting
+     - new: spare_17_flop/QN to spare_17_7/B2, spare_17_4/A and
+       burst[108]/SI
+     - 2.7
+   * - seven more new nets
+     - the gates' outputs
+     - new: AOI22 and OAI22 to D, !load, !hold, NOR2 to NAND2, NAND2 to
+       NAND2, NAND2 to read data bit 16
+     - 0.7, 0.5, 1.5, 0.6, 0.3, 0.4, 13.2
+
+Scan
+~~~~
+
+Each used spare flop joins a chain of its own clock between two chained flops
+on its own leaf clock net, where the link is a plain QN to SI wire, choosing the
+link that adds the least wire: core_clk chain 12 between u_capture.stamp[67]
+and stamp[331] (831 to 832 flops) and the hclk chain between u_host.burst[45]
+and burst[108] (1,075 to 1,076 flops). SI, SE and QN are joined and the
+chain's inversion count grows by one. Shift hold at FF is 14.0 ps into
+spare_21_flop/SI and 42.9 ps into stamp[331]/SI, and 20.2 ps and 18.0 ps on
+the hclk links, above the grade's 6 ps floor with no buffer, because both ends
+of each link sit on one leaf clock net.
+
+Timing
+~~~~~~
+
+The new paths, on the ECO database with extracted wires (make status-paths,
+slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold FF
+   * - request edge to the holding register
+     - 193.3
+     - 46.5
+   * - rpt_valid to the holding register
+     - 402.1
+     - 46.5
+   * - holding register to the copy register (crossing, 666.6 ps bound)
+     - 460.7
+     - 27.7
+   * - copy register to read data bit 16
+     - 2,218.1
+     - 45.9
+   * - STATUS select to read data bit 16
+     - 867.6
+     - 45.9
+   * - rpt_valid port (output budget)
+     - 63.5
+     - 
+   * - chain links into and out of the spare flops
+     - 
+     - 14.0, 42.9 (core), 20.2, 18.0 (hclk)
+
+The crossing's data path is the 54.1 um wire and one OAI22, within one core
+period with 460 ps to spare at SS. The rpt_valid tap adds 20.2 um of wire and
+an INVx2 input to the inverter ahead of the port buffer, so the port's output
+slack at SS falls from 105.7 ps to 63.5 ps. In shift mode every new path has
+over 7 ns of setup.
+
+Layers and targets
+~~~~~~~~~~~~~~~~~~
+
+The router takes M2 to M4 for the new wires, and the joined nets keep their
+wires. New wires and vias therefore change M1 (via landings), M2, M3, M4 and
+V1 to V3, and V4 cuts drop from existing M5 wires of joined nets, splitting
+those wires without changing their shapes. M6 to M9 and V5 to V9 keep every shape, and the sign-off
+configuration (signoff/lmu_1500_status.toml) holds them frozen together with
+the base layers, pins, pin order, outline and clock tree.
+
+The estimate of rerouted nets is the 16 existing nets above and the 10 new
+ones, 26 in all, and the ECO's own targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - ceiling
+   * - nets rerouted
+     - 26
+     - 52
+   * - cells added, removed, resized and moved
+     - 0
+     - 0
+
+Every target of release 1.2 holds on the ECO database as well, with a
+committed skew table equal to the database's (doc/skew_table_status.rst).

@@ -39,13 +39,13 @@ grade-views: grade
 grade-%: grade
 	$(grade_make) $*
 
-# hand-off of the 1.5 GHz grade, the product
+# hand-off of release 1.2, the 1.5 GHz grade before the ECO of release 1.3
 ifeq ($(BUILD),build/$(TOP))
-handoff: grade-handoff-database
-views: grade-views
+handoff-release-1.2: grade-handoff-database
+views-release-1.2: grade-views
 endif
 
-.PHONY: handoff views
+.PHONY: handoff-release-1.2 views-release-1.2
 
 # the grade's own unit tests: the lane's split accumulator against a plain 30-bit one, with gaps between groups,
 # and the capture unit's time compares in 16-bit pieces against plain 64-bit ones

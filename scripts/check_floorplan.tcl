@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [um [um [$master getArea]]]}]
         lappend macros $inst
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp $physical_cells [$master getName]]} {
         set cell_area [expr {$cell_area + [um [um [$master getArea]]]}]
         lappend cells $inst
     }
@@ -295,9 +295,10 @@ if {$stage ne "floorplan"} {
         return [list $flop $ports]
     }
 
+    # spare flops stay off the chains until a metal-only ECO links them in
     set scan_flops {}
     foreach inst $cells {
-        if {[string match SDF* [[$inst getMaster] getName]] && ![regexp $spare_cells [$inst getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
             dict set scan_flops $inst 0
         }
     }
@@ -337,11 +338,12 @@ if {$stage ne "floorplan"} {
         }
         lappend lengths $length
     }
-    set missing [llength [lmap {inst seen} $scan_flops { expr {$seen ? [continue] : $inst} }]]
+    set missing [llength [lmap {inst seen} $scan_flops { expr {$seen || [regexp $spare_cells [$inst getName]] ? [continue] : $inst} }]]
+    set linked [llength [lmap {inst seen} $scan_flops { expr {$seen && [regexp $spare_cells [$inst getName]] ? $inst : [continue]} }]]
     set plain [llength [lmap inst $cells { expr {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp $spare_cells [$inst getName]] ? $inst : [continue]} }]]
     judge scan_chains [expr {[llength $bad] == 0 && $missing == 0 && $plain == 0}] \
-        [format "%d chains of %d to %d flops, %d scan flops off every chain, %d plain flops%s" \
-            [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $missing $plain \
+        [format "%d chains of %d to %d flops, %d scan flops off every chain, %d plain flops, %d spare flops linked%s" \
+            [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $missing $plain $linked \
             [expr {[llength $bad] ? ": [join [lrange $bad 0 2] {; }]" : ""}]]
 }
 

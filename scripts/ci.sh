@@ -76,8 +76,25 @@ step grade-hold make grade-hold-share
 step grade-floorplan make grade-check-floorplan
 step grade-early make grade-early
 step grade-equivalence make grade-equivalence
-step grade-handoff make handoff
+step grade-handoff make handoff-release-1.2
 step grade-rebuilt signoff run signoff/lmu_1500.toml --only rebuilt --out build/signoff-grade-rebuilt
+
+# release 1.3: the patched copy's function with its mutants and random starts, then the metal-only ECO on the
+# grade's database, the frozen layers and the ECO's own targets, its routed checks and new paths, and its hand-off
+# views against the committed ones
+step status-source make status-source
+step status-function signoff run signoff/lmu_1500_status.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-status-function -j 8
+step status-random make status-random-starts
+step status-flow make status
+step status-frozen signoff run signoff/lmu_1500_status.toml --only frozen --out build/signoff-status-frozen
+step status-routed make status-check-routed
+step status-slack make status-check-slack
+step status-paths make status-paths
+step status-floorplan make status-check-floorplan
+step status-equivalence make status-equivalence
+step status-handoff make handoff
+step status-rebuilt signoff run signoff/lmu_1500_status.toml --only rebuilt --out build/signoff-status-rebuilt
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"

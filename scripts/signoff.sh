@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 # The whole sign-off of a design's final layout, then the project's own scripts on the same database.
-# The first argument names the configuration: lmu_1500 (the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on
-# release 1.0's database) or lmu (release 1.0). Further arguments are passed to the sign-off command (--record,
+# The first argument names the configuration: lmu_1500_status (release 1.3, the metal-only ECO on the 1.5 GHz
+# grade's database), lmu_1500 (release 1.2, the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on release 1.0's
+# database) or lmu (release 1.0). Further arguments are passed to the sign-off command (--record,
 # --release). Prints one line per step; exit 1 if any fails.
 set -u
 cd "$(dirname "$0")/.."
 
-design=${1:-lmu_1500}
+design=${1:-lmu_1500_status}
 shift || true
 case $design in
   lmu) build=build/lmu; prefix="" ;;
   lmu_offset) build=build/lmu_offset; prefix="offset-" ;;
   lmu_1500) build=build/lmu_1500; prefix="grade-" ;;
+  lmu_1500_status) build=build/lmu_1500_status; prefix="status-" ;;
   *) echo "signoff: unknown configuration $design"; exit 1 ;;
 esac
 
@@ -50,11 +52,12 @@ summary() {
     floorplan) grep -E '^(PASS|FAIL)' "$2" | tr '\n' ' ' ;;
     slack) grep -E '^(FAIL|check_slack)' "$2" | tr '\n' ' ' ;;
     layout)
-      if [ "$design" != lmu_offset ]; then
-        echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)"
-      else
-        echo "$(cat $build/reports/eco_rounds.txt); ECO: $(tail -1 $build/reports/eco.txt)"
-      fi ;;
+      case $design in
+        lmu_offset) echo "$(cat $build/reports/eco_rounds.txt); ECO: $(tail -1 $build/reports/eco.txt)" ;;
+        lmu_1500_status) echo "ECO: $(head -2 $build/reports/eco_status_plan.txt | tr '\n' ' ')" ;;
+        *) echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)" ;;
+      esac ;;
+    paths) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     frozen-table) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     views) echo "LEF and Liberty of the final database in $build/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
@@ -69,6 +72,7 @@ case $design in
   lmu) step layout make gds ;;
   lmu_offset) step layout make offset ;;
   lmu_1500) step layout make grade ;;
+  lmu_1500_status) step layout make status ;;
 esac
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
@@ -82,6 +86,7 @@ case $design in
     step frozen-table make offset-frozen-check
     step views make offset-abstracts ;;
   lmu_1500) step views make grade-abstracts ;;
+  lmu_1500_status) step views make status-abstracts ;;
 esac
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
@@ -94,7 +99,10 @@ step floorplan make ${prefix}check-floorplan
 step scan-shift make ${prefix}scan-shift
 step xprop make ${prefix}xprop
 step equivalence make ${prefix}equivalence
-if [ "$design" = lmu_1500 ]; then
+if [ "$design" = lmu_1500_status ]; then
+  step paths make status-paths
+fi
+if [ "$design" = lmu_1500 ] || [ "$design" = lmu_1500_status ]; then
   step lane-test make grade-lane-test
   step capture-test make grade-capture-test
 fi
