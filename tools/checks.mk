@@ -23,6 +23,10 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_MODEL_FILES)
 # four-state simulation with the kit's cells, zero delay
 simulate = $(SIMULATOR) sim --top $(1) -nospecify --threads $(CHECK_THREADS) $(2) > $(3) 2>&1
 
+# two-state simulation from a random start of the design's registers, seed $(4)
+simulate_random = $(SIMULATOR) sim --top $(1) --threads $(CHECK_THREADS) --two-state=random:$(4) --two-state-module $(TOP) \
+	$(2) > $(3) 2>&1
+
 # scan shift through every chain of the routed netlist
 SCAN_NETLIST := $(BUILD)/route.v
 SCAN_BENCH ?= tests/scan_shift_tb.sv
@@ -73,8 +77,10 @@ EQUIVALENCE_CLOCKS := core_clk, hclk, scan_clk
 # findings (x, z, undriven, full_case, parallel_case, then the reads past an end) are exactly those read, else the
 # target fails before the proof.
 EQUIVALENCE_GOLDEN_X := free
+# spare flops that a metal-only ECO used, named in the netlist's copy after the RTL registers that they implement
+EQUIVALENCE_REGISTER_MAP ?=
 EQUIVALENCE_X_FINDINGS :=
-ifeq ($(SIGNOFF_CONFIG),lmu_1500)
+ifneq ($(filter $(SIGNOFF_CONFIG),lmu_1500 lmu_1500_status),)
 EQUIVALENCE_GOLDEN_X := dont_care
 EQUIVALENCE_X_FINDINGS := x Const in lmu|x Index in lmu|lmu_leading_edge.sv:693: this read of pairs_valid can pass the end of [5:0]
 endif
@@ -82,7 +88,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.tcl
+equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.tcl $(EQUIVALENCE_REGISTER_MAP)
 	@rm -rf $(BUILD)/checks/equivalence
 	@mkdir -p $(BUILD)/checks/equivalence/inputs $(BUILD)/checks/equivalence/synth
 
@@ -97,7 +103,12 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL_FILES) tools/synth_stages.t
 	$(SYNTHESIZER) ref --top $(TOP) $(foreach library,$(SLOW_LIBS),--lib $(library)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v \
 		-I $(RTL_INCLUDE) $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+ifeq ($(EQUIVALENCE_REGISTER_MAP),)
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v
+else
+	python3 scripts/rename_registers.py $(EQUIVALENCE_REGISTER_MAP) $(NETLIST) $(EQUIVALENCE_NETLIST) \
+		$(EQUIVALENCE_DIR)/inputs/netlist.v
+endif
 
 # the x findings that dont_care rests on, compared with those read
 	@if test $(EQUIVALENCE_GOLDEN_X) = dont_care; then \
