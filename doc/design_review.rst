@@ -375,3 +375,81 @@ plan was then fixed as below.
      - The count includes the tie cells, and the spare flops are scan flops with their scan pins tied and
        kept off the chains.
      - the floorplan check (``make grade-check-floorplan``) and the place stage's spare report
+
+Metal-only ECO for REPORT_WAITING
+---------------------------------
+
+The ECO plan (specification, Metal-only ECO for REPORT_WAITING) was reviewed against the requirements, the
+specification and the first ECO database by a reviewer who had no part in the plan. That database held the
+first mapping, whose spare flops stored their registers' complements. The reviewer checked each new next-state
+function against the RTL with a SAT proof built from the netlist's cells, read the timer on both databases, and
+compared the two GDS files layer by layer. The findings below changed the mapping and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The proof of the ECO netlist against the patched RTL ended without an answer: the two new registers are
+       spare flops with other names that stored complements, and the checker found no partner for
+       ``status_holding[77]`` and ``copy_report_waiting``.
+     - high
+     - Each spare flop stores its register's value (four more spares for the complements that the logic
+       reads), and the proof's job renames the two flops in its copy of the netlist after the RTL registers
+       that the ECO's register map names. Only the names change.
+     - ``make status-equivalence`` (EQUIVALENT), seen to fail on a netlist with one spare pin moved; sign-off's
+       equiv and rtl checks
+   * - W2
+     - The tap of rpt_valid loaded the port's own inverter with 45.6 um of wire, so the port's output slack at
+       SS fell from 105.7 to 31.7 ps and its clock-to-output grew by 74 ps.
+     - medium
+     - rpt_valid's complement comes from a spare inverter of the group nearest the port's inverter, 19.8 um
+       away. The port's net gains 20.2 um and one input, and its slack at SS is 63.5 ps. The integration notes
+       give the change of clock-to-output.
+     - ``make status-paths``, sign-off's slack check, the committed Liberty views (rebuilt check)
+   * - W3
+     - The ECO and its frozen check both start from the rebuilt release 1.2 database, and nothing tied that
+       rebuild to the released one, so a drifting rebuild would carry the ECO onto other base layers unseen.
+     - medium
+     - The ECO stage fails unless the rebuilt routed DEF has release 1.2's md5 (6165819a...).
+     - ``make status``, seen to fail with a wrong checksum
+   * - W4
+     - No step held the mask set to M1 to M4 and V1 to V4. M5 is left out of the frozen layers because
+       sign-off counts a new V4 cut's landing on an existing M5 wire as a change, although the wire's shape
+       stays.
+     - low
+     - ``make status-gds-layers`` compares the two GDS files layer by layer and fails unless exactly the
+       planned eight layers differ; it is a step of ``make signoff``.
+     - ``make status-gds-layers``, seen to fail on a shorter planned list
+   * - W5
+     - Sign-off's DRC draws 100 of 496 windows by density and seed, not by where the ECO changed metal.
+     - low
+     - Not taken as a project step: sign-off's drc check is the project's DRC, and the project writes no
+       check beside one that sign-off makes. The reviewer ran the kit's deck once on the 15 windows that
+       held the first mapping's wiring, in both GDS files: 8,590 markers in each, at the same places and under
+       the same rules. The final mapping was not run that way.
+     - sign-off's drc check on its draw of windows
+   * - W6
+     - Chains 12 and 15 each gain a flop, so they change length and returned polarity, and a tester program made
+       for release 1.2 would fail on both.
+     - low
+     - Release 1.3's chain table, with lengths, polarity and the 1,076-cycle fill, in the integration notes.
+     - ``make status-scan-shift``, which reads the lengths from the chain report
+   * - W7
+     - Sign-off named committed views and a skew table that did not exist yet.
+     - low
+     - views/lmu_1500_status and doc/skew_table_status.rst generated from the ECO database and committed.
+     - sign-off's rebuilt check, ``make status-clock-report``
+
+The cases that held: the request edge and its complement are the holding bits' own load enable; the STATUS
+select decodes exactly haddr[6:2] = 17 and the no-read term covers every refusal; both spare flops sit on
+ungated leaves of their own clocks, as do their scan neighbours; a refresh that meets a word's transfer captures
+a state that the interface already describes; either reset clears the copy, and the first read after each
+reads 0; the test-mode round is at most 15 cycles against the bound of 16; the crossing keeps 462 ps of its
+666.6 ps bound; no touched net breaks a slew, capacitance or fanout limit; shift hold on the new links is above
+the 6 ps floor; and the spare mix sufficed.

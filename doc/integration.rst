@@ -3,29 +3,154 @@ Wivenhoe-LMU integration
 
 ``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
 hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
-core_clk at 1.5 GHz (666.6 ps) in release 1.2 and 1.35 GHz (740.7 ps) in
-releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at
-2.5 ns, and every register lies on one of 16 scan chains. The block is handed
-to chip integration as a routed layout with constraints for two modes (func and
+core_clk at 1.5 GHz (666.6 ps) in releases 1.2 and 1.3 and 1.35 GHz (740.7 ps)
+in releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at 2.5 ns, and
+every register lies on one of 16 scan chains. The block is handed to chip
+integration as a routed layout with constraints for two modes (func and
 shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The sections 1.5 GHz grade and Release 1.1 give the figures of releases 1.2
-and 1.1. Every other figure in this document is release 1.0's and comes from
-its final layout, build stamp f1ef89ebc3cc (the hash of the flow's inputs, whose
-shared scripts have changed since, so that the same DEF now carries another
-stamp), and from the closure run that built and checked it (runs/closure.rst).
-Each section keeps the figures taken from the layout's reports in one place, at
-its end, with the report that gives each of them.
+The sections Release 1.3, 1.5 GHz grade and Release 1.1 give the figures of
+releases 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
+and comes from its final layout, build stamp f1ef89ebc3cc (the hash of the
+flow's inputs, whose shared scripts have changed since, so that the same DEF now
+carries another stamp), and from the closure run that built and checked it
+(runs/closure.rst). Each section keeps the figures taken from the layout's
+reports in one place, at its end, with the report that gives each of them.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with STATUS bit 16, REPORT_WAITING (interface
+specification, STATUS), added by a metal-only ECO, and is the block to
+integrate. Its cells, their places, its pins, outline and clock tree are
+release 1.2's, and so are its base layers (specification, Metal-only ECO for
+REPORT_WAITING). Its views are built by ``make handoff`` into
+build/lmu_1500_status/handoff/, and its LEF and Liberty are committed in
+views/lmu_1500_status/. Everything in the section 1.5 GHz grade holds for
+release 1.3 except what this section gives.
+
+The bit reads 1 when, at the core's last status refresh, rpt_valid was 1,
+that is when a report word waited for the packer. A driver can tell a
+stalled packer from a busy engine by reading it twice, 16 hclk cycles or more
+apart.
+
+Spare cells used, all joined by metal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cell
+     - function
+   * - 23
+     - spare_23_0 (INVx2)
+     - rpt_valid inverted
+   * - 21
+     - spare_21_flop (SDFHx1, core_clk), spare_21_6 (AOI22x1)
+     - ``status_holding[77]`` and its next state
+   * - 17
+     - spare_17_flop (SDFHx1, hclk)
+     - ``copy_report_waiting``
+   * - 17
+     - spare_17_0, spare_17_1 (INVx2), spare_17_7 (OAI22x1)
+     - the copy's enables inverted, and its next state
+   * - 17
+     - spare_17_4 (NOR2x1), spare_17_2 and spare_17_3 (NAND2x1)
+     - read data bit 16
+
+Spare cells left for later ECOs, every 25 um along the datapath band in two
+rows (specification, Spare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - left
+     - where
+   * - SDFHx1 on core_clk
+     - 19
+     - every core group but 21
+   * - SDFHx1 on hclk
+     - 3
+     - groups 16, 18 and 19, beside the host registers
+   * - INVx2
+     - 45
+     - two in every group but 17 (none) and 23 (one)
+   * - NAND2x1
+     - 46
+     - two in every group but 17 (none)
+   * - NOR2x1
+     - 47
+     - two in every group but 17 (one)
+   * - AOI22x1
+     - 23
+     - every group but 21
+   * - OAI22x1
+     - 23
+     - every group but 17
+   * - XOR2x1, BUFx4
+     - 24 each
+     - every group
+
+Scan chains, from the ECO's chain report
+(build/lmu_1500_status/reports/scan_chains.txt). The two used flops join core
+chain 12 and the hclk chain 15, which each grow by one flop and so change the
+polarity that they return:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - returns
+   * - 0, 2, 4, 6, 8, 10
+     - core_clk
+     - 831
+     - the complement
+   * - 1, 3, 5, 7, 9, 11, 12, 13, 14
+     - core_clk
+     - 832
+     - the value shifted in
+   * - 15
+     - hclk
+     - 1,076
+     - the value shifted in
+
+A shift of 1,076 cycles fills every chain. A tester program made for release
+1.2 reads chains 12 and 15 one cycle early and inverted, so release 1.3 needs
+its own.
+
+Layers whose shapes differ between the GDS of release 1.2 and that of release
+1.3, from a layer-by-layer comparison of the two files (``make
+status-gds-layers``; wiring and vias flattened and merged, standard cells and
+macros by placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - between the two GDS files
+   * - M1, V1, M2, V2, M3, V3, M4
+     - differ (the new wires and their cuts, and the cuts' landings on M1)
+   * - V4
+     - differs in 2 places (cuts from new M4 wires onto existing M5 wires)
+   * - M5 to M9, V5 to V9, and every base layer
+     - the same
+
+The masks to change are therefore M1 to M4 and V1 to V4. Sign-off's frozen
+check holds M6 to M9 and V5 to V9 unchanged, with base layers, pins, pin order,
+outline and clock tree.
 
 1.5 GHz grade
 -------------
 
-Release 1.2 is the 1.5 GHz grade, ``lmu_1500``, and is the block to integrate. Its function, ports, registers,
+Release 1.2 is the 1.5 GHz grade, ``lmu_1500``, which release 1.3 changes by metal only. Its function, ports, registers,
 hclk, scan_clk and budgets are release 1.1's, with core_clk at 666.6 ps. It is a new implementation from the
 RTL (specification, 1.5 GHz grade), so its outline, pin positions, clock tree and figures are its own. The pins
 keep release 1.1's order on every edge, placed by the same script on the larger outline. Its views are built by
-``make handoff`` into build/lmu_1500/handoff/, and its LEF and Liberty are committed in views/lmu_1500/. The
+``make handoff-release-1.2`` into build/lmu_1500/handoff/, and its LEF and Liberty are committed in views/lmu_1500/. The
 figures below are those of the database of build stamp c6694f9890fc, from the release run (runs/release_1.2.rst).
 
 Its RTL adds registers in five units, all on core_clk behind the clock gates that their neighbours use:

@@ -61,10 +61,11 @@ step offset-slack make offset-check-slack
 step offset-handoff make handoff-release-1.1
 step offset-rebuilt signoff run signoff/lmu_offset.toml --only rebuilt --out build/signoff-offset-rebuilt
 
-# the 1.5 GHz grade: its copy's function and lane test, then its flow through the ECO stage, its checks, the early
-# run, and its hand-off views against the committed ones
+# release 1.2, the 1.5 GHz grade: its copy's function (mutants run on release 1.3's copy below) and unit tests,
+# then its flow through the ECO stage, its checks, the early run, and its hand-off views against the committed
+# ones
 step grade-source make grade-source
-step grade-function signoff run signoff/lmu_1500.toml --only lock,design,bench,coverage,mutants \
+step grade-function signoff run signoff/lmu_1500.toml --only lock,design,bench,coverage \
   --out build/signoff-grade-function -j 8
 step grade-lane make grade-lane-test
 step grade-capture make grade-capture-test
@@ -80,13 +81,14 @@ step grade-handoff make handoff-release-1.2
 step grade-rebuilt signoff run signoff/lmu_1500.toml --only rebuilt --out build/signoff-grade-rebuilt
 
 # release 1.3: the patched copy's function with its mutants and random starts, then the metal-only ECO on the
-# grade's database, the frozen layers and the ECO's own targets, its routed checks and new paths, and its hand-off
+# grade's database, its masks and frozen layers, its routed checks and new paths, the proof, and its hand-off
 # views against the committed ones
 step status-source make status-source
 step status-function signoff run signoff/lmu_1500_status.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-status-function -j 8
 step status-random make status-random-starts
 step status-flow make status
+step status-masks make status-gds-layers
 step status-frozen signoff run signoff/lmu_1500_status.toml --only frozen --out build/signoff-status-frozen
 step status-routed make status-check-routed
 step status-slack make status-check-slack

@@ -57,7 +57,8 @@ summary() {
         lmu_1500_status) echo "ECO: $(head -2 $build/reports/eco_status_plan.txt | tr '\n' ' ')" ;;
         *) echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)" ;;
       esac ;;
-    paths) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
+    paths|masks) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
+    random-starts) grep -cE '^pass ' "$2" | sed 's/$/ runs passed/' ;;
     frozen-table) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     views) echo "LEF and Liberty of the final database in $build/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
@@ -101,6 +102,8 @@ step xprop make ${prefix}xprop
 step equivalence make ${prefix}equivalence
 if [ "$design" = lmu_1500_status ]; then
   step paths make status-paths
+  step masks make status-gds-layers
+  step random-starts make status-random-starts
 fi
 if [ "$design" = lmu_1500 ] || [ "$design" = lmu_1500_status ]; then
   step lane-test make grade-lane-test

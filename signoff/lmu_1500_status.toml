@@ -63,8 +63,8 @@ reason = "load slot, held while its request is up; copied when the synchronised 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host.status_holding", "u_host.status_holding_report_waiting"]
-reason = "status holding register, held while its request is up; copied when the synchronised request is seen; its bit 77 is a spare flop named by its output net"
+from = ["u_host.status_holding", "spare_21_flop"]
+reason = "status holding register, held while its request is up; copied when the synchronised request is seen; its bit 77 is the spare flop spare_21_flop"
 
 [[allow]]
 what = "unread_input"

@@ -474,7 +474,7 @@ foreach name [lsort -unique $cut] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_status_drc.rpt -droute_end_iter 64
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
 check_antennas -report_file $reports/eco_status_antenna.rpt
 
 save_stage eco

@@ -15,7 +15,7 @@ status_make = $(MAKE) --no-print-directory $(STATUS_VARIABLES)
 RTL_SOURCE_MODELS = $(STATUS_SOURCE)/tests/models/fakeram7_256x32.sv $(STATUS_SOURCE)/tests/models/fakeram_256x64.sv
 
 .PHONY: status status-source status-layout status-abstracts status-views status-paths status-check-floorplan \
-	status-random-starts random-starts
+	status-random-starts random-starts status-gds-layers
 
 status:
 	$(MAKE) --no-print-directory grade
@@ -45,7 +45,11 @@ STATUS_ECO_INPUTS := $(GRADE)/eco.sum status/eco.tcl flow/setup.tcl flow/lmu_150
 	constraints/lmu_1500/func.sdc
 $(STATUS)/eco.sum: FORCE
 	$(call stamp,$(STATUS_ECO_INPUTS),$(SLOW_LIBS))
+# release 1.2's routed DEF as released; the ECO starts only from a rebuild that repeats it byte for byte
+RELEASE_1.2_DEF_MD5 := 6165819ac44df17b93d81a57f679bf35
 $(STATUS)/eco.odb: $(STATUS)/eco.sum $(GRADE)/eco.odb
+	@if test "$$(md5sum < $(GRADE)/eco.def | cut -c1-32)" != $(RELEASE_1.2_DEF_MD5); then \
+		echo "FAIL release_1.2: $(GRADE)/eco.def is not release 1.2's routed DEF (md5 $(RELEASE_1.2_DEF_MD5))"; exit 1; fi
 	rm -rf $(STATUS)/route.v $(STATUS)/route_functional.v $(STATUS)/reports $(STATUS)/handoff $(STATUS)/checks
 	@mkdir -p $(STATUS)/logs $(STATUS)/reports
 	BUILD_DIR=$(STATUS) RELEASE_DB=$(GRADE)/eco.odb FUNC_SDC=constraints/lmu_1500/func.sdc \
@@ -113,3 +117,15 @@ random-starts: $(CELL_MODELS)
 		else echo "FAIL $$test from random start $$seed ($$log)"; failed="$$failed $$run"; fi; \
 	done; \
 	test -z "$$failed"
+
+# layers whose shapes differ between release 1.2's GDS and the ECO's, for the mask order, against the
+# specification's list (Metal-only ECO for REPORT_WAITING, Layers and targets)
+STATUS_MASKS := M1 M2 M3 M4 V1 V2 V3 V4
+status-gds-layers: status-layout
+	$(PYTHON) scripts/gds_layers.py $(GRADE)/final/$(TOP).gds $(STATUS)/final/$(TOP).gds \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(STATUS)/reports/gds_layers.txt
+	@grep -v ' same$$' $(STATUS)/reports/gds_layers.txt
+	@differ="$$(grep ' differs: ' $(STATUS)/reports/gds_layers.txt | cut -d' ' -f1 | sort | tr '\n' ' ')"; \
+	planned="$$(printf '%s\n' $(STATUS_MASKS) | sort | tr '\n' ' ')"; \
+	if test -n "$$differ" && test "$$differ" = "$$planned"; then echo "pass masks: $$differ differ, as planned"; \
+	else echo "FAIL masks: $$differ differ, planned $$planned"; exit 1; fi
