@@ -143,6 +143,38 @@ The masks to change are therefore M1 to M4 and V1 to V4. Sign-off's frozen
 check holds M6 to M9 and V5 to V9 unchanged, with base layers, pins, pin order,
 outline and clock tree.
 
+The tap of rpt_valid adds 20.2 um of wire and one inverter input to the net
+ahead of the port's buffer, so rpt_valid's clock-to-output in the Liberty views
+grows. The first entry of its tables (smallest input slew and load) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rpt_valid, rise / fall
+     - release 1.2
+     - release 1.3
+   * - SS
+     - 375.5 / 375.7 ps
+     - 412.8 / 405.3 ps
+   * - FF
+     - 216.6 / 217.5 ps
+     - 231.6 / 231.8 ps
+
+A top closed on release 1.2's models loses that margin on the location
+packer's input. The new read path of bit 16 also lengthens some hclk input
+setups, read the same way from the two releases' views: hwdata[16] by up to
+56.5 ps at SS (142.4 to 198.9 ps) and 25.4 ps at FF, because a read right behind
+a write returns the written value through that path, and haddr by up to 10.1
+ps at SS and 14.9 ps at FF. Every other arc's first entry moves by less than
+10 ps.
+
+Figures of release 1.3, from the whole sign-off run with ``--record``
+(runs/eco_status.rst) and the project's reports on the ECO database: setup
++25.1 ps and hold +12.3 ps (release 1.2's own paths), 287.96 mW and 18.2 mV of
+static drop (2.89%) at SS, rpt_valid's output slack at SS +63.5 ps (+105.7 ps
+in release 1.2), and the clock tree's figures of release 1.2
+(doc/skew_table_status.rst).
+
 1.5 GHz grade
 -------------
 

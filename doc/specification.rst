@@ -826,7 +826,7 @@ within the bound.
 Metal-only ECO for REPORT_WAITING
 ---------------------------------
 
-Release 1.3 adds STATUS bit 16, REPORT_WAITING (doc/interface.rst, STATUS), to
+Release 1.3 adds STATUS bit 16, REPORT_WAITING (interface specification, STATUS), to
 release 1.2 by a metal-only ECO. Release 1.2's cells, places and base layers
 stay exactly as released, and every new gate and flop is a spare cell of the
 grade (Spare cells). The RTL and testbench change is a pair of patches in

@@ -35,6 +35,8 @@ grade_1500.rst         whole sign-off   +22.0      0           +12.2     none   
 grade_1500.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
 release_1.2.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
 release_1.2.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
+eco_status.rst         metal-only ECO   +19.9      0           +12.5     none        0      11,903
+eco_status.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -48,7 +50,10 @@ router left 4,476 violations in the host's corner, the final ECO stages' own rep
 release 1.1's RTL with release 1.0's flow, the sixth layout's own report, its whole sign-off, and the whole
 sign-off of the final layout (layout 8) with ``--record``; the last two include the spare cells in the area.
 The last two rows are the release runs of release 1.2 from fresh clones: its first cut (commit cc06746), whose own
-equivalence proof stayed undecided, and the signed-off commit 0dcda03 (runs/release_1.2.rst).
+equivalence proof stayed undecided, and the signed-off commit 0dcda03 (runs/release_1.2.rst). The two rows after them are
+release 1.3, the metal-only ECO for REPORT_WAITING on release 1.2's database (runs/eco_status.rst): the
+project's clock report on the ECO database (one corner a session), and the whole sign-off run with
+``--record`` in the working copy. The area counts release 1.2's cells, spares included, since no cell changed.
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.

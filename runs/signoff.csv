@@ -31,6 +31,22 @@ lmu_1500,setup_slack_ns,0.025091
 lmu_1500,synth_cells,69014
 lmu_1500,timed_endpoints,58496
 lmu_1500,wire_length_um,544015
+lmu_1500_status,bench_correlation_cycles,3101
+lmu_1500_status,bench_lanes,29
+lmu_1500_status,cell_area_um2,11903.3
+lmu_1500_status,core_area_um2,45161.2
+lmu_1500_status,correlation_cycles_at_24_lanes,3747.04
+lmu_1500_status,die_area_um2,47128
+lmu_1500_status,excepted_endpoints,1933
+lmu_1500_status,exceptions,13
+lmu_1500_status,hold_slack_ns,0.012292
+lmu_1500_status,max_delays_ns,2.4332
+lmu_1500_status,period_ns,0.6666
+lmu_1500_status,power_mw,287.962
+lmu_1500_status,setup_slack_ns,0.025091
+lmu_1500_status,synth_cells,69754
+lmu_1500_status,timed_endpoints,58504
+lmu_1500_status,wire_length_um,544226
 lmu_offset,bench_correlation_cycles,3101
 lmu_offset,bench_lanes,29
 lmu_offset,cell_area_um2,11382.6
