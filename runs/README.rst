@@ -37,6 +37,7 @@ release_1.2.rst        whole sign-off   +25.1      0           +12.3     none   
 release_1.2.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
 eco_status.rst         metal-only ECO   +19.9      0           +12.5     none        0      11,903
 eco_status.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
+release_1.3.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -54,6 +55,7 @@ equivalence proof stayed undecided, and the signed-off commit 0dcda03 (runs/rele
 release 1.3, the metal-only ECO for REPORT_WAITING on release 1.2's database (runs/eco_status.rst): the
 project's clock report on the ECO database (one corner a session), and the whole sign-off run with
 ``--record`` in the working copy. The area counts release 1.2's cells, spares included, since no cell changed.
+The last row is the release run of release 1.3 (commit 31826ff) from a fresh clone (runs/release_1.3.rst).
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.

@@ -7,8 +7,9 @@ builds release 1.2 by the grade's rules, checks that its routed DEF is the relea
 status/rtl.patch and status/bench.patch to a copy of the grade's sources, synthesizes the copy with the grade's
 settings as the proof's reference, and runs status/eco.tcl on release 1.2's database. The stage takes about
 15 s. Figures are from the working copy's ECO database, build stamp c36d7ba43872, and the whole sign-off run
-of signoff/lmu_1500_status.toml on it (29 checks passed; the crossings entry and the record were mended after
-it, see below); runs/release_1.3.rst repeats them from a fresh clone.
+of signoff/lmu_1500_status.toml on it with ``--record`` (SIGNOFF PASS, 30 checks, and every own script passing;
+an earlier run failed on the crossings entry and the missing record, below); runs/release_1.3.rst repeats them
+from a fresh clone.
 
 Mapping
 -------
