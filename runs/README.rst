@@ -25,7 +25,7 @@ signoff_final.rst      whole sign-off   +16.6      0           +6.8      none   
 route_checks.rst       routed, ECO      +22.5      0           +7.0      none        0      11,150
 closure.rst            whole sign-off   +28.3      0           +6.7      none        0      11,150
 release_1.0.rst        whole sign-off   +28.3      0           +6.7      none        0      11,150
-eco_offset.rst         ECO, first patch +6.5       0           -3.8      none        4,476
+eco_offset.rst         first ECO patch  +6.5       0           -3.8      none        4,476
 eco_offset.rst         ECO, routed      +18.9      0           +6.1      none        0      11,383
 eco_offset.rst         whole sign-off   +24.4      0           +5.6      none        0      11,383
 release_1.1.rst        whole sign-off   +24.4      0           +5.6      none        0      11,383
