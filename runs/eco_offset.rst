@@ -34,14 +34,14 @@ cells of the new netlist. Two endpoints that the simulation missed (the address-
 register words) were found by the first equivalence run of the imported netlist against the patched one, and
 the second round proved the two equal.
 
-=============================================  ==========  ==========
-figure                                         estimate    measured
-=============================================  ==========  ==========
-cells added (cones, new flops, scan links)     2,365       2,392
-cells removed (old cones read by nothing else) 251         261
-cells moved, resized                           0           0
-nets rerouted                                  3,978       4,580
-=============================================  ==========  ==========
+===============================================  ==========  ==========
+figure                                           estimate    measured
+===============================================  ==========  ==========
+cells added (cones, new flops, scan links)       2,365       2,392
+cells removed (old cones read by nothing else)   251         261
+cells moved, resized                             0           0
+nets rerouted                                    3,978       4,580
+===============================================  ==========  ==========
 
 Measured figures are sign-off's frozen check; the estimates and ceilings are in the specification (ECO for
 search offsets, Targets). The repair stage's buffers and resized cells make up the difference in cells added.
