@@ -1116,3 +1116,191 @@ ones, 26 in all, and the ECO's own targets are:
 
 Every target of release 1.2 holds on the ECO database as well, with a
 committed skew table equal to the database's (doc/skew_table_status.rst).
+
+Low-power implementation
+------------------------
+
+Release 1.4 (lmu_1500_lp) re-implements the 1.5 GHz grade from RTL with
+release 1.3's function, REPORT_WAITING included, for at least 10% less power on
+the workload run at SS. It keeps release 1.3's outline, pins and pin order, so
+that the top keeps its floorplan, and every timing target of the grade. Its
+sources are release 1.3's patched copy with a power patch (lp/power.patch) on
+top, in build/lmu_1500_lp/src, and its sign-off configuration is
+signoff/lmu_1500_lp.toml.
+
+Baseline
+~~~~~~~~
+
+Release 1.3 draws 287.96 mW at SS on the workload (88.55 us at 666.6 ps). The
+split below comes from that database's whole sign-off run, with each instance
+assigned to the unit whose registers or macros it drives (Power record of the
+1.5 GHz grade, Baseline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - contributor
+     - mW
+     - share
+   * - SRAM clock pins (42 macros)
+     - 169.64
+     - 58.9%
+   * - SRAM fixed active power (sign-off's figure per macro)
+     - 71.00
+     - 24.7%
+   * - SRAM leakage and other pins
+     - 5.53
+     - 1.9%
+   * - registers
+     - 18.11
+     - 6.3%
+   * - logic, repair and port buffers
+     - 15.68
+     - 5.4%
+   * - clock tree and gates
+     - 7.52
+     - 2.6%
+   * - hold buffers
+     - 0.45
+     - 0.2%
+
+The SRAM clock pins dominate because every macro takes the clock in every
+cycle, and the macro's view charges 1.345 pJ for each clock edge whether or not
+ce_in is asserted. Capture banks draw 133.4 mW of it, bin banks 33.4 mW and
+replica banks 8.4 mW.
+
+Plan
+~~~~
+
+Each contributor, its cause and its fix, with the saving estimated from the
+baseline and the workload's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contributor
+     - cause
+     - fix
+     - estimated saving (mW)
+   * - SRAM clock pins
+     - every macro is clocked in every cycle, although a capture bank is
+       accessed or reset in 3.9% of the workload's cycles on average, a bin
+       bank in 1.7% and a replica bank in 11.9%
+     - a clock gate ahead of each macro, open in the cycles of an access
+     - 162.9
+   * - registers of the ungated units
+     - the capture unit, bins, formatter, host, timebase and pass-through
+       registers take the clock in every cycle
+     - none: these units draw 5.9 mW in all, logic included, so gates on
+       their register enables would save a few milliwatts, while each gate
+       adds an early enable path and a gated branch to the tree
+     - 0
+   * - SLVT cells
+     - timing repair in layout took SLVT cells to 14.5%
+     - layout repairs without SLVT, which returns to LVT what synthesis chose
+       and leaves SLVT within the plan's 12%
+     - 0.4 (leakage and internal power)
+   * - hold and repair buffers
+     - 6,556 hold buffers, mostly on scan-in pins, toggle with their flops;
+       2,849 cells were added after routing
+     - the repair at global routing to the routed margin (Post-route repair)
+     - 0.1
+   * - SRAM data and address pins, operand isolation
+     - 0.03 mW in all, since the macro's view charges little for pin toggles
+     - none
+     - 0
+
+The access shares are the shares of cycles in which each gate was open on the
+workload run of the first trial layout (Power record of the 1.5 GHz grade,
+Trials), which equal those of the macro enables with the reset cycles added.
+The estimate adds up to about 125 mW, against the goal of 259.0 mW,
+a margin of about 134 mW. The SRAM gates alone meet the goal, so the
+register gates, which would save a few milliwatts at the cost of new enable
+paths in every unit, are left out.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds a clock gate (ICG) ahead of its macro. The gate is
+enabled by the macro's access enable or by the core reset, and its test enable
+is scan_en. ce_in stays the access enable with test_mode held off.
+
+* An idle macro ignores its clock edge and holds its memory and its read data,
+  so a gate that is closed only while ce_in is low changes no read and no
+  write. The read latency seen by the correlator and the engine, the
+  pass-through's 4 cycles, a bin's read, cancellation and write-back in 4
+  cycles, and the compare and select in one cycle do not change, because no
+  register is added or removed.
+* The gate is open in every cycle of the core reset, as the synchronous resets
+  of the block need, and in scan shift. No crossing slot or holding register is
+  behind a new gate.
+* Two assertions in the wrapper check in every testbench run that the gate is
+  open in each cycle of an access and of the reset. A gate that misses one
+  access, or stays closed during a reset, fails them.
+* The gate's latch takes the enable while the clock is low, so the enable must
+  settle before the gate's clock rises. The tree places the gate's clock pin
+  ahead of the macro's by the gate's delay, about 23 to 31 ps at SS, so the
+  enable's required time lies close to that of ce_in, which the macro needs 50
+  ps before its clock.
+* Each gate drives one macro clock pin, and the tree builder balances the
+  macro's clock through the gate with the grade's ideal offset of 80 ps. The
+  offsets stay within the grade's window of 45 to 90 ps (SRAM offset window at
+  666.6 ps).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis chooses SLVT for 8% of the cells. Timing repair in layout may not
+use SLVT, so that every cell it resizes or adds is LVT or RVT. On the first
+layout this left 1.3% of the cells in SLVT after the clock tree, with placed
+setup at +28.9 ps, against 14.9% and +14.5 ps at the grade's tree. The project's
+routed check holds SLVT to the plan's 12%.
+
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+The grade's ECO stage added 2,849 cells to the routed database, 2,331 of them
+hold buffers and the rest resized cells and setup repairs. Three causes were
+weighed.
+
+* The repair at global routing kept a hold margin of 5 ps, while the ECO stage
+  repairs every endpoint below 8 ps to 10 ps. Each path between 5 and 10 ps was
+  therefore left to the routed database.
+* The estimate at global routing reads some wires slower than extraction does.
+  On the first trial layout the port path from sin_chan[3] to the pass-through
+  had 20.3 fF and a 68 ps slew at its flop in the estimate, against 14.1 fF and
+  38 ps extracted, so its hold read 21.2 ps before detailed routing and 2.1 ps
+  after. Host registers fed from the AHB inputs and some scan-in pins behave
+  the same way.
+* The register mean moved between placements (292 to 322 ps on the grade's
+  trials), which moves every port budget. On this release's layouts it stayed
+  at 292 to 294 ps, so it is not a cause here.
+
+The repair at global routing now keeps the ECO's margin of 10 ps. On the trial
+layouts that cut the cells added after routing from 2,706 to 2,128, with the
+hold buffers added after routing at 1,703. A margin of 16 ps, which covers the
+estimate's error, cut them to 417 but took the design to about 10,500 hold
+buffers, over the 6% share, and was rejected.
+
+Spare cells of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's ECO used ten spares in three groups: two inverters, two NAND2, a
+NOR2 and an OAI22 in one group for an hclk flop's D input and the read path, an
+AOI22 in another for a core_clk flop that stores the bit, and an inverter beside
+the rpt_valid port to tap it without loading the port's path. The flop had to
+store the value rather than its complement, because the proof pairs registers by
+polarity, and both flops needed a complex gate in front. A second bit of the
+same kind would have found no second AOI22 or OAI22 in those groups, and no
+inverter beside the east ports but the one used. Each group therefore holds a
+third inverter and a second AOI22 and OAI22, 13 gates in place of 10, and two
+groups of three inverters, a NAND2 and a BUFx4 stand beside the core's west and
+east edges at the mean height of the ports there. That gives 26 groups, 24 of
+them with a flop (4 on hclk), 322 gates and 26 tie cells, about 0.5% of the
+placed cells.
+
+IR drop
+~~~~~~~
+
+The static drop follows the power, 2.89% at 287.96 mW on release 1.3. The
+sign-off configuration keeps a tenth of the 3% limit in hand, a goal of 2.7%.
