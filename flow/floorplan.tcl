@@ -221,6 +221,41 @@ set_io_pin_constraint -pin_names [port_names {core_rst_n pps scan_clk scan_en te
     -region top:[format %.2f [expr {$middle - 20}]]-[format %.2f [expr {$middle + 20}]]
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance 2.16
 
+# pins of a committed abstract, where a layout keeps an earlier release's footprint
+if {$pin_lef ne ""} {
+    set tech [ord::get_db_tech]
+    set lef [open $pin_lef]
+    set pin ""
+    set copied 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+                set pin ""
+            }
+        } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            set status PLACED
+            foreach bpin [$bterm getBPins] {
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+                [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+            $bpin setPlacementStatus $status
+            incr copied
+            set pin ""
+        }
+    }
+    close $lef
+    set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+    if {$copied != $signals} {
+        error "floorplan: $pin_lef places $copied of the $signals signal pins"
+    }
+    puts "pins: $copied copied from $pin_lef"
+}
+
 # scan flops
 set swapped [replace_scan_flops]
 puts "scan flops: $swapped"

@@ -38,13 +38,18 @@ set mouth_depth 4.32
 set narrow_core_margin 20.0
 # row pieces left inside the 7 um channels are dropped, the row ends are kept
 set row_min_width 4.0
+# a LEF abstract whose signal pin shapes the floorplan takes over, none when empty
+set pin_lef ""
 
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASR* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
 
-# spare cells: groups every spare_pitch um along the band, none when 0
+# spare cells: groups every spare_pitch um along the band, none when 0, each with these gates and one flop, and
+# groups of spare_port_gates beside the west and east ports, none when empty
 set spare_pitch 0
+set spare_gates {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4}
+set spare_port_gates {}
 
 # clock schedule
 # every sram is clocked this much ahead of the registers, ideal until the tree is built

@@ -5,7 +5,6 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set spare_gates {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4}
 set spare_flavour R
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -99,6 +98,53 @@ foreach point $points {
     }
     incr group
 }
+set flops $group
+
+# port groups, at the mean height of each side's ports, next to the core's edge
+set die [$block getDieArea]
+set margin [expr {round(2.0 * $units)}]
+foreach side {west east} {
+    if {[llength $spare_port_gates] == 0} {
+        break
+    }
+    set heights {}
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {($side eq "west" && [$box xMin] == [$die xMin]) || ($side eq "east" && [$box xMax] == [$die xMax])} {
+                lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    if {[llength $heights] == 0} {
+        continue
+    }
+    set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    set x [expr {$side eq "west" ? [$core xMin] + $margin : [$core xMax] - $margin}]
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm L] connect $tie_net
+    lappend gates $tie
+    set cells [list $tie]
+    set index 0
+    foreach gate $spare_port_gates {
+        set inst [odb::dbInst_create $block [$db findMaster ${gate}_ASAP7_75t_$spare_flavour] spare_${group}_$index]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie_net
+            }
+        }
+        lappend gates $inst
+        lappend cells $inst
+        incr index
+    }
+    foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    incr group
+}
+
 set_dont_touch [lmap inst $gates { get_cells [$inst getName] }]
 puts [format "spares: %d groups, %d gates and tie cells, %d flops (%d on hclk), band %.2f to %.2f um" $group \
-    [llength $gates] $group [llength $host_points] [expr {$band_bottom / double($units)}] [expr {$band_top / double($units)}]]
+    [llength $gates] $flops [llength $host_points] [expr {$band_bottom / double($units)}] [expr {$band_top / double($units)}]]

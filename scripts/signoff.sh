@@ -1,19 +1,20 @@
 #!/usr/bin/env bash
 # The whole sign-off of a design's final layout, then the project's own scripts on the same database.
-# The first argument names the configuration: lmu_1500_status (release 1.3, the metal-only ECO on the 1.5 GHz
-# grade's database), lmu_1500 (release 1.2, the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on release 1.0's
-# database) or lmu (release 1.0). Further arguments are passed to the sign-off command (--record,
-# --release). Prints one line per step; exit 1 if any fails.
+# The first argument names the configuration: lmu_1500_lp (release 1.4, the 1.5 GHz grade re-implemented for
+# power), lmu_1500_status (release 1.3, the metal-only ECO on the 1.5 GHz grade's database), lmu_1500 (release 1.2,
+# the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on release 1.0's database) or lmu (release 1.0). Further
+# arguments are passed to the sign-off command (--record, --release). Prints one line per step; exit 1 if any fails.
 set -u
 cd "$(dirname "$0")/.."
 
-design=${1:-lmu_1500_status}
+design=${1:-lmu_1500_lp}
 shift || true
 case $design in
   lmu) build=build/lmu; prefix="" ;;
   lmu_offset) build=build/lmu_offset; prefix="offset-" ;;
   lmu_1500) build=build/lmu_1500; prefix="grade-" ;;
   lmu_1500_status) build=build/lmu_1500_status; prefix="status-" ;;
+  lmu_1500_lp) build=build/lmu_1500_lp; prefix="lp-" ;;
   *) echo "signoff: unknown configuration $design"; exit 1 ;;
 esac
 
@@ -57,12 +58,15 @@ summary() {
         lmu_1500_status) echo "ECO: $(head -2 $build/reports/eco_status_plan.txt | tr '\n' ' ')" ;;
         *) echo "routed: $(head -1 $build/reports/route.txt); ECO: $(tail -1 $build/reports/eco.txt)" ;;
       esac ;;
+    proof) grep -E '^(Verdict|pass|FAIL)' "$2" | tail -1 ;;
+    power) grep -E '^(pass|FAIL|power) ' "$2" | tr '\n' ' ' ;;
     paths|masks) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     random-starts) grep -cE '^pass ' "$2" | sed 's/$/ runs passed/' ;;
     frozen-table) grep -E '^(pass|FAIL)' "$2" | tr '\n' ' ' ;;
     views) echo "LEF and Liberty of the final database in $build/handoff" ;;
     routed) grep -E '^(FAIL|check_routed)' "$2" | tr '\n' ' ' ;;
     lane-test) grep -E '^LANE ' "$2" | tail -1 ;;
+    gate-test) grep -E '^(cycles|GATE) ' "$2" | tr '\n' ' ' ;;
     capture-test) grep -E '^CAPTURE ' "$2" | tail -1 ;;
     *) tail -1 "$2" ;;
   esac
@@ -74,6 +78,9 @@ case $design in
   lmu_offset) step layout make offset ;;
   lmu_1500) step layout make grade ;;
   lmu_1500_status) step layout make status ;;
+  lmu_1500_lp)
+    # release 1.3's layout is the start of the frozen footprint check; the sources first, then both layouts
+    step layout bash -c 'make --no-print-directory status-source && make --no-print-directory -j 2 lp status' ;;
 esac
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
@@ -88,6 +95,7 @@ case $design in
     step views make offset-abstracts ;;
   lmu_1500) step views make grade-abstracts ;;
   lmu_1500_status) step views make status-abstracts ;;
+  lmu_1500_lp) step views make lp-abstracts ;;
 esac
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
@@ -104,6 +112,14 @@ if [ "$design" = lmu_1500_status ]; then
   step paths make status-paths
   step masks make status-gds-layers
   step random-starts make status-random-starts
+fi
+if [ "$design" = lmu_1500_lp ]; then
+  step proof make lp-proof
+  step gate-test make lp-gate-test
+  step random-starts make lp-random-starts
+  step power make lp-power
+  step lane-test make lp-lane-test
+  step capture-test make lp-capture-test
 fi
 if [ "$design" = lmu_1500 ] || [ "$design" = lmu_1500_status ]; then
   step lane-test make grade-lane-test

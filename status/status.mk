@@ -87,13 +87,13 @@ status-abstracts: status
 status-views: status
 	$(status_make) VIEW_DIR=views/lmu_1500_status views-database
 
-# hand-off of release 1.3, the product
+# hand-off of release 1.3, the metal-only ECO before the low-power re-implementation of release 1.4
 ifeq ($(BUILD),build/$(TOP))
-handoff: status-handoff-database
-views: status-views
+handoff-release-1.3: status-handoff-database
+views-release-1.3: status-views
 endif
 
-.PHONY: handoff views
+.PHONY: handoff-release-1.3 views-release-1.3
 
 # release 1.2's targets on the ECO database: make status-check-routed, status-check-slack, status-clock-report,
 # status-skew-table, status-hold-share, status-scan-shift, status-xprop, status-equivalence,
@@ -113,7 +113,9 @@ random-starts: $(CELL_MODELS)
 		test=$${run%:*}; seed=$${run#*:}; log=$(CHECKS)/random_$${test}_$$seed.log; \
 		$(call simulate_random,lmu_tb,$(CELL_MODELS) $(RTL_SOURCE_MODELS) $(RTL_FILES) $(STATUS_SOURCE)/tb/lmu_tb.sv \
 			+test=$$test +cases=$(STATUS_SOURCE)/tests/cases +period_ns=0.6666,$$log,$$seed); \
-		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$test from random start $$seed"; \
+		status=$$?; \
+		if test $$status -eq 0 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass $$test from random start $$seed"; \
 		else echo "FAIL $$test from random start $$seed ($$log)"; failed="$$failed $$run"; fi; \
 	done; \
 	test -z "$$failed"

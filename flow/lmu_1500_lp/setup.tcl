@@ -1,0 +1,33 @@
+# Low-power implementation of the 1.5 GHz grade: the grade's settings, then these over them
+source flow/lmu_1500/setup.tcl
+
+# floorplan
+# Release 1.3's outline: 63.13% of this netlist's cells with scan and the SRAMs gives its core of 5,571 sites by 556
+# rows (300.834 x 150.12 um), which the footprint check holds.
+set core_utilization 0.6313
+# release 1.3's pins, from its committed abstract
+set pin_lef views/lmu_1500_status/lmu.lef
+
+# placement
+# Timing repair in layout takes no SLVT cell, so that SLVT stays with the cells that synthesis chose (8% of them).
+lappend dont_use_cells *_ASAP7_75t_SL
+
+# spare cells
+# A third inverter and a second AOI22 and OAI22 in each group, and groups of inverters beside the sample and report
+# ports, as release 1.3's ECO needed them.
+set spare_gates {INVx2 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 AOI22x1 OAI22x1 OAI22x1 XOR2x1 BUFx4}
+set spare_port_gates {INVx2 INVx2 INVx2 NAND2x1 BUFx4}
+
+# clock schedule
+# Each SRAM branch holds its clock gate, about 20 ps more than the grade's branch to the macro, and the registers
+# follow the latest SRAM by the ideal offset. The offset is therefore 14 ps below the grade's, so that the register
+# mean stays within the nominal insertion and the offsets within the grade's window. The hold repairs keep 45 ps of
+# hold uncertainty at the SRAM clock pins, so that the smaller offset keeps the SRAM inputs' hold and the window's
+# early bound.
+set sram_clock_offset -66
+set sram_hold_uncertainty 45
+
+# hold margins
+# Hold is repaired at global route to the margin of the repair on the routed database, so that this repair finds
+# only what detailed routing changes.
+set route_hold_margin 10
