@@ -192,7 +192,10 @@ SKEW_TABLE := doc/skew_table.rst
 # the table names its layout by the stamp of the flow's inputs, so that a rebuild of the same inputs gives the same table
 # SRAM_WINDOW: a grade's own SRAM offset window, EARLY,LATE in ps
 SRAM_WINDOW ?=
-skew_table = python3 scripts/skew_table.py $(if $(SRAM_WINDOW),--window=$(SRAM_WINDOW)) "ECO-stage database of build stamp $$(cut -c1-12 $(BUILD)/eco.sum)" \
+# CLOCK_PENDING_PREFIX: the prefix of a design's own rows of missed clock limits in signoff/pending
+CLOCK_PENDING_PREFIX ?=
+skew_table = python3 scripts/skew_table.py $(if $(SRAM_WINDOW),--window=$(SRAM_WINDOW)) \
+	$(if $(CLOCK_PENDING_PREFIX),--prefix=$(CLOCK_PENDING_PREFIX)) "ECO-stage database of build stamp $$(cut -c1-12 $(BUILD)/eco.sum)" \
 	$(BUILD)/reports/clock_ss_func.tsv $(BUILD)/reports/clock_ff_func.tsv $(BUILD)/reports/clock_ss_shift.tsv \
 	$(BUILD)/reports/clock_ff_shift.tsv $(1) signoff/pending
 
@@ -238,3 +241,4 @@ include eco/targets.mk
 include grade/lmu_1500.mk
 include status/status.mk
 include lp/lp.mk
+include tools/lp.mk

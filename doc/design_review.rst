@@ -453,3 +453,100 @@ a state that the interface already describes; either reset clears the copy, and 
 reads 0; the test-mode round is at most 15 cycles against the bound of 16; the crossing keeps 462 ps of its
 666.6 ps bound; no touched net breaks a slew, capacitance or fanout limit; shift hold on the new links is above
 the 6 ps floor; and the spare mix sufficed.
+
+Low-power implementation
+------------------------
+
+The power plan (specification, Low-power implementation) was reviewed against the requirements, the
+specification and the power patch by a reviewer who had no part in the plan, on the first trial layouts of
+release 1.4 and on release 1.3's database. The reviewer read the timer one corner a session on copies of both
+databases (reproducing release 1.3's clock figures exactly), ran the locked testbench on a copy of the sources
+whose wrappers also held an ungated twin of each macro, ran a wrapper testbench of 200,000 random cycles, and
+reran the static drop with the macros that one cycle can open at full clock power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Each SRAM branch holds the gate and a buffer that the tree builder roots below it, 55 to 64 ps from the
+       gate's clock pin to the macro's, and the registers follow the latest SRAM by the ideal offset. On the trial
+       the register mean rose above the nominal insertion of 300 ps, and a top balanced to release 1.3's port
+       registers would lose that much on its port paths.
+     - high
+     - Three changes were tried through routing (specification, Clock tree of the release): a lower ideal offset,
+       the gate in ICGx4 driving its macro with its buffer removed after the tree, and both. The best, an ideal
+       offset of 66 ps, leaves the mean at 305.4 ps; the nominal insertion stays a listed miss, and the
+       integration notes give the new port registers' mean for the top's trees.
+     - ``make lp-clock-report`` (nominal_insertion, listed as pending), the integration notes
+   * - P2
+     - On the trial, replica bank 0's input hold at FF supported offsets from 47.7 ps only, above the window's
+       45 ps.
+     - medium
+     - Hold repair takes 45 ps of hold uncertainty at the SRAM clock pins in place of 40. The final layout's
+       basis reaches 24.3 ps on the hold side, within the window's 45 ps; its setup side (70.1 ps against 90) is a listed miss (specification, Clock tree of the release).
+     - ``make lp-clock-report`` (sram_window_basis)
+   * - P3
+     - The plan put the gate's clock 23 to 31 ps ahead of the macro's; with the buffer below the gate it is 55
+       to 64 ps, so the enable is the tighter input at the bin banks (+70.5 ps at SS against +89.0 ps for
+       ce_in). No project check reports it.
+     - low
+     - The specification gives the measured lead. The enables are timed by sign-off's gating check at every
+       corner.
+     - sign-off's slack check
+   * - P4
+     - The wrapper's assertions check the gate's enable, which is assigned two lines above them, not the gated
+       clock, so a gate taken from the wrong net, a tied test enable or a macro left on the ungated clock would
+       pass them.
+     - low
+     - A gate test runs each wrapper beside an ungated twin of its macro for 200,000 random cycles and requires
+       exactly one macro edge per open cycle and equal read data. It fails on a macro left on the ungated clock
+       and on a test enable tied low.
+     - ``make lp-gate-test``
+   * - P5
+     - The static drop averages the gated clocks over the workload, while a capture bank being read is clocked
+       for 256 cycles in a row. With four macros at release 1.3's full power the trial's worst drop was 2.22%,
+       against 1.20% averaged.
+     - low
+     - None needed for the 2.7% goal; the case is recorded beside the averaged figure.
+     - the reviewer's grid run on the trial (VDD only)
+   * - P6
+     - Several statements of the plan did not match the trial: the register mean, the gate driving the macro
+       directly, the gate's lead, the need for the reset term, the idle macro holding its read data under the
+       kit's model, and the 125 mW read as a saving.
+     - low
+     - The specification was corrected from the trial's figures.
+     - this review
+   * - P7
+     - Whether the saving is the workload's alone.
+     - none
+     - The workload is the busiest of the twelve runs (gates open 3.91%, 1.70% and 11.72% of cycles), and at
+       most seven macros can be open in one cycle, which bounds the SRAM clock pins at 29 mW in any run.
+     - ``make lp-power`` on the workload and the busiest run, both releases
+   * - P8
+     - A gate closed during a reset, in the cycle of a crossing's copy or in one access, and the fixed latencies.
+     - none
+     - Every run of the locked testbench and eight runs from random starts passed with ungated twins compared
+       every cycle; no register was added or removed, and no crossing slot or holding register is behind a gate.
+     - ``make lp-gate-test``, the locked testbench, ``make lp-random-starts``, the proof (``make lp-proof``)
+   * - P9
+     - Scan shift and test mode through the new gates.
+     - none
+     - In shift the gates pass scan_clk and ce_in is held off by test_mode; shift hold at FF was +8.7 ps on
+       the trial, and no flop or chain link was added.
+     - ``make lp-scan-shift``, sign-off's slack check
+   * - P10
+     - Hold at FF after SLVT is given back.
+     - none
+     - Hold at FF was +12.4 ps (func) and +8.7 ps (shift) on the trial, the hold buffers 4.60% of the area and
+       SLVT 1.2% of the cells.
+     - ``make lp-check-slack``, ``make lp-hold-share``, ``make lp-check-routed``
+
+Not checked by the review: sign-off itself, TT timing, flat timing at a top, the hand-off views' clock latency,
+the VSS grid in the active-macro case, dynamic drop, and a bench run busier than the workload, which P7 bounds by
+reasoning.

@@ -1184,8 +1184,8 @@ baseline and the workload's activity:
      - estimated saving (mW)
    * - SRAM clock pins
      - every macro is clocked in every cycle, although a capture bank is
-       accessed or reset in 3.9% of the workload's cycles on average, a bin
-       bank in 1.7% and a replica bank in 11.9%
+       accessed in 3.9% of the workload's cycles on average, a bin bank in
+       1.7% and a replica bank in 11.7%
      - a clock gate ahead of each macro, open in the cycles of an access
      - 162.9
    * - registers of the ungated units
@@ -1210,11 +1210,14 @@ baseline and the workload's activity:
      - none
      - 0
 
-The access shares are the shares of cycles in which each gate was open on the
-workload run of the first trial layout (Power record of the 1.5 GHz grade,
-Trials), which equal those of the macro enables with the reset cycles added.
-The estimate adds up to about 125 mW, against the goal of 259.0 mW,
-a margin of about 134 mW. The SRAM gates alone meet the goal, so the
+The access shares are the shares of cycles in which each macro's ce_in is
+high at its clock edge, from a simulation of release 1.3's RTL on the workload
+(Power record of the 1.5 GHz grade, Baseline). The savings add up to about
+163 mW, so the block is estimated at about 125 mW against the goal of 259.0 mW,
+a margin of about 134 mW. The saving holds beyond the workload: in one cycle at
+most three capture banks, two bin banks and two replica banks can be accessed,
+so the SRAM clock pins draw at most 29 mW in any run, and the block at most
+about 146 mW. The SRAM gates alone meet the goal, so the
 register gates, which would save a few milliwatts at the cost of new enable
 paths in every unit, are left out.
 
@@ -1225,27 +1228,82 @@ Each SRAM wrapper holds a clock gate (ICG) ahead of its macro. The gate is
 enabled by the macro's access enable or by the core reset, and its test enable
 is scan_en. ce_in stays the access enable with test_mode held off.
 
-* An idle macro ignores its clock edge and holds its memory and its read data,
-  so a gate that is closed only while ce_in is low changes no read and no
-  write. The read latency seen by the correlator and the engine, the
+* An idle macro ignores its clock edge and keeps its memory, so a gate that is
+  closed only while ce_in is low changes no write and no read. The project's
+  macro model also holds its read data while idle, where the kit's model
+  drives it unknown; no unit uses a bank's read data outside the cycle after
+  its own read, so either model gives the same function. The read latency seen by the correlator and the engine, the
   pass-through's 4 cycles, a bin's read, cancellation and write-back in 4
   cycles, and the compare and select in one cycle do not change, because no
   register is added or removed.
-* The gate is open in every cycle of the core reset, as the synchronous resets
-  of the block need, and in scan shift. No crossing slot or holding register is
-  behind a new gate.
-* Two assertions in the wrapper check in every testbench run that the gate is
-  open in each cycle of an access and of the reset. A gate that misses one
-  access, or stays closed during a reset, fails them.
+* The gate is open in every cycle of the core reset, as every gate of the
+  block is, although the macros themselves have no reset, and in scan shift. No
+  crossing slot or holding register is behind a new gate.
+* Two assertions in the wrapper check in every testbench run that the gate's
+  enable is high in each cycle of an access and of the reset. They see the
+  enable, not the gated clock, so a gate test (``make lp-gate-test``) runs each
+  wrapper beside its macro on the ungated clock for 200,000 cycles of random
+  accesses, resets, shift cycles and test mode, and requires exactly one macro
+  clock edge in each cycle that opens the gate and equal read data.
 * The gate's latch takes the enable while the clock is low, so the enable must
-  settle before the gate's clock rises. The tree places the gate's clock pin
-  ahead of the macro's by the gate's delay, about 23 to 31 ps at SS, so the
-  enable's required time lies close to that of ce_in, which the macro needs 50
-  ps before its clock.
-* Each gate drives one macro clock pin, and the tree builder balances the
-  macro's clock through the gate with the grade's ideal offset of 80 ps. The
-  offsets stay within the grade's window of 45 to 90 ps (SRAM offset window at
-  666.6 ps).
+  settle before the gate's clock rises. The tree builder roots a tree below
+  every gate, so each gate drives one buffer, which drives the macro's clock
+  pin. The gate's clock pin therefore leads the macro's by 55 to 64 ps at SS
+  (23 to 31 ps of it the gate), and its enable, with 50 ps of setup, is
+  required about 15 ps before ce_in. On the trial layouts the worst enable kept
+  +70.5 ps of setup at SS and the worst ce_in +89.0 ps.
+* The tree builder balances each macro's clock through its gate and buffer.
+  The longer branch takes the register tree later, because the registers
+  follow the latest SRAM by the ideal offset (Clock tree of the release).
+
+Clock tree of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tree reaches the farthest SRAM about 220 ps after the root, and the
+registers follow it by the ideal offset. With a gate and its buffer in every
+SRAM branch the core_clk register mean on the routed layouts rose from the
+grade's 291.7 ps to 310 to 313 ps at the grade's ideal offset of 80 ps, above
+the nominal insertion of 300 ps. The lane tree, which holds two thirds of the
+registers behind its own gate, took one more level of buffers, and the clock
+mux lost the SLVT cell that the grade's repair gave it. Three changes were
+tried on the same placement, each through routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - register mean (ps)
+     - SRAM offsets (ps)
+     - window basis (ps)
+   * - ideal offset 80 ps (the grade's)
+     - 312.6
+     - 64.4 to 72.8
+     - 43.1 to 72.9
+   * - ideal offset 66 ps, hold uncertainty 45 ps at the SRAMs
+     - 305.4
+     - 53.3 to 62.5
+     - 21.2 to 70.9
+   * - each gate in ICGx4 driving its macro alone, its buffer removed after the
+       tree (offset 80 ps)
+     - 313.9
+     - 59.8 to 68.9
+     - 41.3 to 80.1
+   * - the same at an offset of 55 ps, uncertainty 45 ps
+     - 318.2
+     - 39.3 to 51.5
+     - 14.7 to 58.6
+
+The window basis is the range of offsets at which every SRAM input keeps 20 ps
+of setup at SS and of hold at FF (SRAM offset window at 666.6 ps). The release
+takes the ideal offset of 66 ps with 45 ps of hold uncertainty at the SRAM
+clock pins: its offsets lie inside the grade's window of 45 to 90 ps and its
+insertion with offsets is 313 ps, within the 380 ps of the requirements, but
+the register mean stays about 5 ps above the nominal insertion and the SRAM
+inputs keep 20 ps of setup only up to an offset of about 71 ps, below the
+window's 90 ps, because layout repair without SLVT leaves the SRAM input paths
+slower than the grade's. Both misses stand in the pending list with their
+figures, and the integration notes give the port registers' mean that a
+neighbour's tree must match.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1273,8 +1331,10 @@ weighed.
   after. Host registers fed from the AHB inputs and some scan-in pins behave
   the same way.
 * The register mean moved between placements (292 to 322 ps on the grade's
-  trials), which moves every port budget. On this release's layouts it stayed
-  at 292 to 294 ps, so it is not a cause here.
+  trials), which moves every port budget. On this release's layouts it lay at
+  305 to 318 ps on the routed databases (Clock tree of the release), and the
+  repair at global routing reads the same budgets as the ECO stage, so it is
+  not a cause of the repair after routing.
 
 The repair at global routing now keeps the ECO's margin of 10 ps. On the trial
 layouts that cut the cells added after routing from 2,706 to 2,128, with the

@@ -11,6 +11,12 @@ reread_constraints
 repair_design -slew_margin 10
 repair_timing -setup
 sram_hold_for_repair
+foreach {layer resistance capacitance} $route_hold_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+if {[llength $route_hold_layer_rc]} {
+    estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $route_hold_margin
 report_tns > $reports/route_scenes.txt
 detailed_placement

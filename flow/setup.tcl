@@ -65,6 +65,9 @@ set clock_tree_options {}
 # hold margins of the repairs after the tree and after global routing, in ps
 set cts_hold_margin 5
 set route_hold_margin 5
+# layer resistance and capacitance (kohm/um, fF/um) by which the hold repair at global routing estimates the
+# wires, in place of the kit's, as LAYER RESISTANCE CAPACITANCE triples; the kit's when empty
+set route_hold_layer_rc {}
 # hold uncertainty at the sram clock pins for those repairs, in place of the clock's, in ps; 0 leaves the clock's
 set sram_hold_uncertainty 0
 

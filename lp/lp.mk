@@ -9,6 +9,7 @@ LP_VARIABLES := BUILD=$(LP) DESIGN=$(LP_DESIGN) RTL_INCLUDE=$(LP_SOURCE)/rtl \
 	FUNC_SDC=constraints/lmu_1500/func.sdc FLOW_SETUP=flow/lmu_1500_lp/setup.tcl \
 	FLOW_GRADE_FILES="$(wildcard flow/lmu_1500/*.tcl flow/lmu_1500_lp/*.tcl) views/lmu_1500_status/lmu.lef" \
 	SKEW_TABLE=doc/skew_table_lp.rst SRAM_WINDOW=-90,-45 HOLD_FLOOR=6 SIGNOFF_CONFIG=lmu_1500_lp SLVT_LIMIT_PCT=12 \
+	CLOCK_PENDING_PREFIX=lp_clock_ \
 	XPROP_BENCH=$(LP_SOURCE)/tests/xprop_tb.sv SCAN_BENCH=$(LP_SOURCE)/tests/scan_shift_tb.sv
 lp_make = $(MAKE) --no-print-directory $(LP_VARIABLES)
 

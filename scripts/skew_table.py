@@ -1,11 +1,12 @@
 """Join the clock reports of one layout, check the clock plan's limits and write the skew table.
 
-usage: skew_table.py [--window=EARLY,LATE] RUN SS_FUNC FF_FUNC SS_SHIFT FF_SHIFT TABLE PENDING
+usage: skew_table.py [--window=EARLY,LATE] [--prefix=PREFIX] RUN SS_FUNC FF_FUNC SS_SHIFT FF_SHIFT TABLE PENDING
 
 The reports are written by scripts/clock_report.tcl, one corner and one mode a session. RUN names the layout in the
 table's heading. A missed limit whose name has a row in PENDING is reported as pending. Exit 1 if a limit is missed
 and not pending, or a report lacks a line this script needs. --window gives a grade's own SRAM offset window in ps
-(release 1.0's is -100,-60).
+(release 1.0's is -100,-60). --prefix makes a row PREFIX+NAME in PENDING list the limit NAME as well, so that one
+design's misses can be listed apart from the others'.
 """
 
 import sys
@@ -69,11 +70,16 @@ def main():
         if not early < late < 0:
             sys.exit("skew_table: the window must run from an earlier to a later negative offset")
         SRAM_OFFSET = (early, late)
+    prefix = None
+    if arguments and arguments[0].startswith("--prefix="):
+        prefix = arguments.pop(0).split("=", 1)[1]
     if len(arguments) != 7:
         sys.exit(__doc__)
     run, ss_path, ff_path, shift_path, fast_shift_path, table_path, pending_path = arguments
     with open(pending_path) as pending:
         listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+    if prefix:
+        listed |= {name[len(prefix):] for name in listed if name.startswith(prefix)}
     ss, ff = read_report(ss_path), read_report(ff_path)
     shift, fast_shift = read_report(shift_path), read_report(fast_shift_path)
     for report, path in ((ss, ss_path), (ff, ff_path)):

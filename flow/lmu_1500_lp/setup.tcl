@@ -28,6 +28,16 @@ set sram_clock_offset -66
 set sram_hold_uncertainty 45
 
 # hold margins
-# Hold is repaired at global route to the margin of the repair on the routed database, so that this repair finds
-# only what detailed routing changes.
+# Hold is repaired at global routing to the margin of the repair on the routed database, on wires estimated with
+# layer values fitted to the extracted clock nets of a routed layout. The kit's values read the core tree 16 ps
+# late against extraction, so that port paths read hold up to 23 ps better before routing than after it, and the
+# repair on the routed database padded them again.
 set route_hold_margin 10
+set route_hold_layer_rc {
+    M2 2.20e-02 2.08e-01
+    M3 3.23e-02 1.24e-01
+    M4 1.74e-02 1.50e-01
+    M5 1.64e-02 1.43e-01
+    M6 1.22e-02 1.38e-01
+    M7 1.36e-02 1.26e-01
+}
