@@ -1,0 +1,151 @@
+Power of the 1.5 GHz grade
+==========================
+
+Release 1.4 (lmu_1500_lp) re-implements the 1.5 GHz grade for power (specification, Low-power implementation).
+This record gives the baseline of release 1.3, each fix with what it saved, what failed on the way, and the final
+database beside release 1.3's. Figures at SS on the workload run unless named otherwise.
+
+Baseline
+--------
+
+Release 1.3 draws 287.96 mW in its whole sign-off run (build stamp c36d7ba43872, runs/release_1.3.rst). The tables
+are written by ``python3 scripts/power_breakdown.py`` from that run's power/instances.tsv and report.json and the
+routed netlist; their sums equal the report's figures within 0.0001%. Each cell without a name of its own takes the
+unit of the registers and macros that it drives; fixed is sign-off's active power of 1.5 or 2.5 mW for each macro.
+
+::
+
+    ============  ======  ========  =========  =======  =======  =======  =========  =======  ======  ========
+    unit           cells  internal  switching  leakage    total  share %  registers     SRAM   fixed  sign-off
+    ============  ======  ========  =========  =======  =======  =======  =========  =======  ======  ========
+    capture         4471   130.728      1.458    4.184  136.369     64.0      1.316  133.425  48.000   184.369
+    replica         5005     8.586      0.171    0.329    9.086      4.2      0.476    8.379   3.000    12.086
+    lanes          32027    14.743      7.186    0.447   22.376      7.8     10.031    0.000   0.000    22.376
+    correlator      5889     1.900      0.623    0.080    2.604      0.9      1.830    0.000   0.000     2.604
+    bins             776    32.426      0.055    1.038   33.518     18.6      0.107   33.362  20.000    53.518
+    leading edge   14058     0.594      0.107    0.227    0.928      0.3      0.599    0.000   0.000     0.928
+    formatter       2408     1.030      0.000    0.029    1.059      0.4      1.047    0.000   0.000     1.059
+    host            4137     0.587      0.055    0.032    0.674      0.2      0.595    0.000   0.000     0.674
+    timebase         715     0.314      0.004    0.010    0.328      0.1      0.317    0.000   0.000     0.328
+    pass-through     466     0.488      0.278    0.008    0.774      0.3      0.537    0.000   0.000     0.774
+    job control     2696     1.233      0.002    0.024    1.259      0.4      1.252    0.000   0.000     1.259
+    clock tree       841     2.719      4.757    0.026    7.502      2.6      0.000    0.000   0.000     7.502
+    hold buffers    6556     0.329      0.108    0.009    0.446      0.2      0.000    0.000   0.000     0.446
+    spares           288     0.032      0.000    0.001    0.033      0.0      0.033    0.000   0.000     0.033
+    tap and fill   93020     0.000      0.000    0.000    0.000      0.0      0.000    0.000   0.000     0.000
+    other             11     0.005      0.000    0.000    0.005      0.0      0.005    0.000   0.000     0.005
+    ============  ======  ========  =========  =======  =======  =======  =========  =======  ======  ========
+    total         173364   195.715     14.803    6.444  216.962    100.0     18.147  175.166  71.000   287.962
+    ============  ======  ========  =========  =======  =======  =======  =========  =======  ======  ========
+
+    registers and SRAM are the Liberty power of the unit's registers and macros (part of total); fixed is the macros' fixed active power of the sign-off configuration; sign-off = total + fixed; share is of the sign-off total.
+
+::
+
+    =============  ======  ========  =========  =======  =======  =======
+    category        cells  internal  switching  leakage    total   report
+    =============  ======  ========  =========  =======  =======  =======
+    macro              42   169.661      0.091    5.414  175.166  175.166
+    clock             846     2.732      4.763    0.028    7.524    7.524
+    sequential      13572    16.279      1.534    0.333   18.147   18.147
+    combinational   65884     7.042      8.415    0.668   16.125   16.125
+    tap and fill    93020     0.000      0.000    0.000    0.000
+    =============  ======  ========  =========  =======  =======  =======
+    total          173364   195.715     14.803    6.444  216.962  216.962
+    =============  ======  ========  =========  =======  =======  =======
+
+::
+
+    =====  =====  ========  =========  =======  =======
+    Vt     cells  internal  switching  leakage    total
+    =====  =====  ========  =========  =======  =======
+    LVT    26159    20.476      7.948    0.452   28.875
+    RVT    42519     2.236      3.144    0.052    5.432
+    SLVT   11624     3.342      3.620    0.526    7.488
+    macro     42   169.661      0.091    5.414  175.166
+    =====  =====  ========  =========  =======  =======
+    total  80344   195.715     14.803    6.444  216.962
+    =====  =====  ========  =========  =======  =======
+
+The SRAM clock pins take 169.64 mW of the macros' 169.66 mW of internal power: the macro's view charges 1.345 pJ
+for each clock edge, and every macro's clock toggles in every cycle. The other macro pins take 0.03 mW.
+
+Activity
+~~~~~~~~
+
+A development run of the locked testbench on release 1.3's RTL, with a register dump counted by a script that is not
+part of the project, gave the share of the workload's 132,963 core_clk cycles in which each group loads a new value
+and in which each macro's ce_in is high at its clock edge. The access shares agreed with sign-off's gate-level run
+within 0.005 points for every macro.
+
+================  ===========================================
+group             share of cycles
+================  ===========================================
+capture banks     ce_in 1.35 to 5.77% (mean 3.88%)
+bin banks         ce_in 1.58 to 1.75% (mean 1.66%)
+replica banks     ce_in 11.69%
+lane gate         open 93.35%
+leading edge      gate open 12.47%
+replica gates     gains 9.06% each, build 21.98%
+registers         pass-through 92.7%, lanes 66.8%, capture 42.1%, correlator 31.6%, leading edge 1.9%,
+                  formatter, job control and host under 1% (bit-weighted loads)
+================  ===========================================
+
+The workload keeps the engine busiest of the twelve runs (lanes 66.8%, engine 43.4% of bit loads), ahead of
+``test=edges`` (30.8%), which is the second run of the power comparison below.
+
+Fixes
+-----
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+A clock gate ahead of each macro, open in an access, in the core reset and in shift (specification, SRAM clock
+gates). Estimated saving 162.9 mW. On the first trial layout a development run of sign-off's power check with the
+grade's limits, which judge the workload by its default run, read 123.45 mW and a static drop of 1.20% (not a
+sign-off run of the release; the release's configuration cannot start its power run, below).
+
+SLVT given back
+~~~~~~~~~~~~~~~
+
+Layout repair takes no SLVT cell. SLVT fell from 14.5% of the cells (11,624) to 1.3% (996), the SLVT that synthesis
+chose and repair kept. Placed setup read +23.5 ps at SS against the grade's +17.7 ps.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+===============================================  ==================  =============  ============  ===========
+layout                                           hold buffers at     cells added    hold          routed
+                                                 global routing      after routing  buffers       hold (ps)
+===============================================  ==================  =============  ============  ===========
+grade (release 1.2), route hold margin 5 ps      (not logged)        2,849          6,556         +3.6
+first trial, margin 5 ps                         3,161               2,706          about 6,600   -2.6
+margin 10 ps                                     4,445               2,128          6,765         +0.1
+margin 16 ps                                     9,251               417            about 10,500  +6.2
+margin 10 ps, hold view fitted to extraction     3,712               0              4,446         +8.5
+===============================================  ==================  =============  ============  ===========
+
+The estimate at global routing read the clock tree 16 ps late against extraction, so that paths from the ports read
+up to 23 ps more hold before routing than after it, and the ECO stage padded them again. The kit's layer values
+overstate the clock nets' wires (1.12 times the extracted capacitance), so the hold repair at global routing now
+estimates on values fitted to the extracted clock nets of a routed layout, with the setup repair and the ECO stage
+on the kit's. A margin of 16 ps also ended the repair after routing but took the hold buffers over the 6% share.
+The remaining hold buffers are mostly on scan-in pins, and they draw little: 0.45 mW in release 1.3.
+
+What failed
+-----------
+
+* The clock tree: the gate and buffer in every SRAM branch took the register mean to 305 to 318 ps in four layouts,
+  above the nominal insertion of 300 ps (specification, Clock tree of the release). It stands in the pending list
+  with the window's setup bound.
+* The locked limits name the power run ``test=workload``, while release 1.3's testbench names its workload run
+  ``test=workload,cases=cases``. Sign-off's power and ir checks stop on the name, so release 1.4 has no sign-off
+  power figure; the project's power script stands in (below).
+* The gate test's first version counted one open cycle too few at the start and failed on a good wrapper; its
+  count now starts with the reset cycle before the first write.
+* The disk filled up once during the clock tree trials, and two clock reports were run again.
+
+Final database
+--------------
+
+PWR_FINAL
