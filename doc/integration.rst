@@ -3,27 +3,142 @@ Wivenhoe-LMU integration
 
 ``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
 hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
-core_clk at 1.5 GHz (666.6 ps) in releases 1.2 and 1.3 and 1.35 GHz (740.7 ps)
+core_clk at 1.5 GHz (666.6 ps) in releases 1.2 to 1.4 and 1.35 GHz (740.7 ps)
 in releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at 2.5 ns, and
 every register lies on one of 16 scan chains. The block is handed to chip
 integration as a routed layout with constraints for two modes (func and
 shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The sections Release 1.3, 1.5 GHz grade and Release 1.1 give the figures of
-releases 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
+The sections Release 1.4, Release 1.3, 1.5 GHz grade and Release 1.1 give the
+figures of releases 1.4, 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
 and comes from its final layout, build stamp f1ef89ebc3cc (the hash of the
 flow's inputs, whose shared scripts have changed since, so that the same DEF now
 carries another stamp), and from the closure run that built and checked it
 (runs/closure.rst). Each section keeps the figures taken from the layout's
 reports in one place, at its end, with the report that gives each of them.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.5 GHz grade re-implemented from the RTL for power, with
+release 1.3's function, and is the block to integrate. Its outline, pins and
+pin order are release 1.3's, so the top keeps its floorplan; its cells, wires,
+clock tree and timing models are new (specification, Low-power
+implementation). Its views are built by ``make handoff`` into
+build/lmu_1500_lp/handoff/, and its LEF and Liberty are committed in
+views/lmu_1500_lp/. Everything in the sections Release 1.3 and 1.5 GHz grade
+holds for release 1.4 except what this section gives.
+
+Each SRAM macro takes its clock through a clock gate (ICG) that opens in the
+cycles of an access, while the core reset lasts and in scan shift. The gates
+are part of the block; the top sees no new port or mode.
+
+Power and drop at SS, from the project's power script on the final database
+(``make lp-power``), each figure with the fixed active power of every macro
+that sign-off counts (1.5 mW for each fakeram7_256x32, 2.5 mW for each
+fakeram_256x64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.3
+     - release 1.4
+   * - workload
+     - 287.84 mW
+     - 121.95 mW
+   * - edges (the next busiest run)
+     - 279.82 mW
+     - 112.50 mW
+
+Sign-off measures no power or drop for release 1.4, because its locked limits
+name a power run that the testbench does not have (README, Open items). Release
+1.3's static drop was 2.89% at 287.96 mW, and the drop falls with the power;
+the review's estimate on a trial layout of release 1.4 was 1.20% averaged over
+the workload and 2.22% with the seven macros that one cycle can open at full
+clock power.
+
+Clock tree: the core_clk register mean is 306.0 ps at SS, 14 ps later than
+release 1.3's 291.7 ps, and the port registers' mean, which a neighbour's tree
+must match, is 307.0 ps at SS and 181.4 ps at FF (doc/skew_table_lp.rst), against
+release 1.3's 290.7 and 172.9 ps.
+The SRAMs are clocked 52.4 to 61.9 ps ahead of the registers at SS. The Liberty
+views give the clock tree's path as 14.6 ps longer at SS (max_clock_tree_path)
+and 27.1 ps longer on its short side (min_clock_tree_path).
+
+The timing models differ from release 1.3's across the ports, because every
+path is new. The first entry of each table (smallest input slew and load) moves
+by these amounts from release 1.3's views to release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - SS (ps)
+     - FF (ps)
+   * - rpt_data, rpt_last
+     - clock-to-output
+     - +16.1 to +43.3
+     - +7.9 to +21.5
+   * - rpt_valid
+     - clock-to-output
+     - -3.0
+     - +2.2
+   * - sout_*
+     - clock-to-output
+     - -32.3 to +108.9
+     - -15.3 to +55.4
+   * - hrdata, hreadyout, hresp
+     - clock-to-output
+     - +10.0 to +53.7
+     - +6.0 to +27.8
+   * - sin_*
+     - setup / hold
+     - -71.4 to +25.2 / -18.0 to +69.2
+     - -26.0 to +8.3 / -4.3 to +25.4
+   * - hwdata, haddr, hsize, hwrite
+     - setup / hold
+     - -162.8 to +150.3 / -50.8 to +62.6
+     - -75.0 to +64.5 / -24.6 to +30.6
+   * - hsel, htrans, hready
+     - setup / hold
+     - +55.4 to +56.9 / +1.2 to +2.5
+     - +14.2 to +16.2 / +0.7 to +2.8
+   * - hresetn, rpt_ready, pps, core_rst_n
+     - setup / hold
+     - -12.6 to +29.9 / -40.5 to +16.0
+     - -6.7 to +11.9 / -21.3 to +12.4
+
+A top closed on release 1.3's views must be timed again on release 1.4's. The
+AHB inputs keep their 1.1 ns budgets; the sample and report ports keep theirs
+with the slacks of sign-off's slack check.
+
+Scan chains are as in release 1.3: chains 0, 2, 4, 6, 8 and 10 of 831 core_clk
+flops, the other nine core_clk chains of 832 and the hclk chain 15 of 1,076, and
+no spare flop is linked. A tester program of release 1.3 therefore shifts
+release 1.4 alike, but its expected responses are those of the new netlist.
+
+Spare cells, none used: 24 groups along the datapath band, each with three
+INVx2, two NAND2x1, two NOR2x1, two AOI22x1, two OAI22x1, one XOR2x1, one BUFx4,
+a tie cell and an SDFHx1 (core_clk, or hclk in the four groups nearest the host
+registers), and two groups beside the west and east ports with three INVx2, a
+NAND2x1, a BUFx4 and a tie cell: 322 gates, 26 tie cells and 24 flops
+(specification, Spare cells of the release).
+
+Figures of release 1.4, from the whole sign-off run with ``--record`` on the
+final database (build stamp 1104b2fc4846, routed DEF md5 05fbea24) and the
+project's reports on it (runs/power_1500.rst): setup +17.5 ps at SS, hold +8.6 ps
+at FF in both modes, 79,940 placed cells of 11,950 um2, 4,446 hold buffers
+(3.16% of the cell area), SLVT 1.3% of the cells, 121.95 mW on the workload by
+the project's power script, and the clock tree of doc/skew_table_lp.rst.
+
 Release 1.3
 -----------
 
 Release 1.3 is release 1.2 with STATUS bit 16, REPORT_WAITING (interface
-specification, STATUS), added by a metal-only ECO, and is the block to
-integrate. Its cells, their places, its pins, outline and clock tree are
+specification, STATUS), added by a metal-only ECO. Its cells, their places, its pins, outline and clock tree are
 release 1.2's, and so are its base layers (specification, Metal-only ECO for
 REPORT_WAITING). Its views are built by ``make handoff`` into
 build/lmu_1500_status/handoff/, and its LEF and Liberty are committed in

@@ -38,6 +38,9 @@ release_1.2.rst        whole sign-off   +25.1      0           +12.3     none   
 eco_status.rst         metal-only ECO   +19.9      0           +12.5     none        0      11,903
 eco_status.rst         whole sign-off   +25.1      0           +12.3     none        0      11,903
 release_1.3.rst        whole sign-off   +25.1      0           +12.3     none        0      11,903
+power_1500.rst         trial, ECO       +21.6      0           +12.4     none        0      11,718
+power_1500.rst         final, routed    +15.7      0           +8.5      none        0      11,906
+power_1500.rst         whole sign-off   +17.5      0           +8.6      none        0      11,950
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout

@@ -148,4 +148,61 @@ What failed
 Final database
 --------------
 
-PWR_FINAL
+The final database of release 1.4 (build stamp 1104b2fc4846, routed DEF md5 05fbea24) and release 1.3's, each
+measured by the project's power script (``make lp-power``: the routed netlist simulated for its net activity on the
+run, extraction with the kit's rules, the timer's power report at SS, and the fixed macro power of the limits). On
+release 1.3's workload the script reads 287.84 mW against sign-off's 287.96 mW, every part within 0.5%; the run is
+four cycles longer because the testbench's random filler follows another sequence in the simulator. ``test=edges``
+keeps the engine busiest after the workload (lanes busy 67.7% of its cycles, the leading edge 8.5%).
+
+==========================  ==========  ==========  ==========  ==========
+figure (mW)                 1.3         1.4         1.3         1.4
+                            workload    workload    edges       edges
+==========================  ==========  ==========  ==========  ==========
+total                       287.84      121.95      279.82      112.50
+internal                    195.65      30.86       190.56      24.35
+switching                   14.74       14.06       11.78       11.11
+leakage                     6.44        6.03        6.48        6.04
+macros, with fixed power    246.13      83.04       246.11      81.22
+fixed macro power           71.00       71.00       71.00       71.00
+sequential                  18.09       18.16       14.81       14.85
+combinational               16.09       13.80       12.33       10.49
+clock                       7.52        6.94        6.57        5.93
+run (ns)                    88555       88555       106838      106838
+==========================  ==========  ==========  ==========  ==========
+
+Release 1.4 draws 121.95 mW on the workload, 57.6% below release 1.3 and 137 mW below the goal of 259.0 mW, and
+112.50 mW on ``test=edges`` (59.8% below). Almost all of the saving is the SRAMs' Liberty power, 175.13 mW on
+release 1.3's workload and 12.04 mW on release 1.4's, as the gates pass 1.4 to 11.7% of the core clock's edges.
+Combinational power falls 14% with the SLVT cells given back (996 against 11,624). The fixed macro power of 71.00 mW
+is the same in both and is now most of the total.
+
+The whole sign-off run of signoff/lmu_1500_lp.toml with ``--record`` on that database ended SIGNOFF OPEN: 27 checks
+passed (the frozen footprint, slack, clocks, DRC, LVS, equivalence, mutants 28 of 30 with survivors 6 and 19 as in
+release 1.3) and power, ir and their goals stand open on the workload's name. From the run::
+
+    PASS  frozen       3 of 3 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        2 of 4 items passed
+    SIGNOFF OPEN lmu_1500_lp (not signed off): 27 passed; open: power, ir, goals; not applicable: antenna, levels,
+    faults, record
+
+    figures: ... setup_slack_ns=0.017479 hold_slack_ns=0.00864 placed_cells=79940 cell_area_um2=11949.5 ...
+
+The project's scripts on the same database, from ``make signoff``::
+
+    pass routed           check_routed: pass (SLVT 996 of 79,568 standard cells, 1.3%, at most 12.0%)
+    pass clock-report     clock plan: pass with pending misses (nominal_insertion, sram_window_basis)
+    pass hold-share       hold buffers 4446, 376.1 um2 of 11905.7 um2 standard-cell area, 3.16% (limit 6.0%)
+    pass equivalence      Verdict: EQUIVALENT (exit 0)
+    pass proof            Verdict: EQUIVALENT: the low-power rtl, with its SRAM clock gates as chip enables,
+                          matches release 1.3's rtl
+    pass gate-test        cycles 200000, gate open in 72721, macro clock edges 72721 and 72721, mismatches 0
+    pass random-starts    6 runs passed
+    pass power            power lp_workload: 121.95 mW ... pass power_goal: lp_workload 121.95 mW, at most 259.0 mW
+    signoff: open ( signoff ), each listed in signoff/pending; not signed off
+
+Not measured: glitch power (the activity is zero-delay), the static drop of release 1.4 (sign-off's ir check cannot
+start, and the project has no drop analysis of its own), dynamic drop, corners other than SS.

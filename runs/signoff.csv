@@ -31,6 +31,21 @@ lmu_1500,setup_slack_ns,0.025091
 lmu_1500,synth_cells,69014
 lmu_1500,timed_endpoints,58496
 lmu_1500,wire_length_um,544015
+lmu_1500_lp,bench_correlation_cycles,3101
+lmu_1500_lp,bench_lanes,29
+lmu_1500_lp,cell_area_um2,11949.5
+lmu_1500_lp,core_area_um2,45161.2
+lmu_1500_lp,correlation_cycles_at_24_lanes,3747.04
+lmu_1500_lp,die_area_um2,47128
+lmu_1500_lp,excepted_endpoints,1933
+lmu_1500_lp,exceptions,13
+lmu_1500_lp,hold_slack_ns,0.00864
+lmu_1500_lp,max_delays_ns,2.4332
+lmu_1500_lp,period_ns,0.6666
+lmu_1500_lp,setup_slack_ns,0.017479
+lmu_1500_lp,synth_cells,69708
+lmu_1500_lp,timed_endpoints,58588
+lmu_1500_lp,wire_length_um,553577
 lmu_1500_status,bench_correlation_cycles,3101
 lmu_1500_status,bench_lanes,29
 lmu_1500_status,cell_area_um2,11903.3
