@@ -70,9 +70,9 @@ job() {
 # localizes a failed proof: registers paired by name, so the first pin that differs is named
 localize() {
     sed -e 's/^mode: replace/mode: strict\nregisters: paired/' -e 's/^golden_x: dont_care/golden_x: free/' \
-        -e 's/_rtl\./_rtl_paired./' job_rtl.yaml > job_rtl_paired.yaml
-    eqcheck --config job_rtl_paired.yaml > run_rtl_paired.log 2>&1
-    echo "   register by register: $(grep -h 'Verdict' run_rtl_paired.log | tail -1 | sed 's/.*Verdict/Verdict/')"
+        -e "s/_$1\./_$1_paired./" job_$1.yaml > job_$1_paired.yaml
+    eqcheck --config job_$1_paired.yaml > run_$1_paired.log 2>&1
+    echo "   register by register: $(grep -h 'Verdict' run_$1_paired.log | tail -1 | sed 's/.*Verdict/Verdict/')"
 }
 
 finish() {
@@ -118,22 +118,24 @@ done
 step_done
 
 # The checker takes no reference as the candidate, so the proof copy's reference is lowered to one-bit gates as it
-# stands. Its x constants become 0, one of the values that dont_care lets the golden's x take.
-step "proof copy in one-bit gates"
+# stands. Its x constants become 0 in one copy and 1 in the other, values that dont_care lets the golden's x take.
 read_libraries=$(for library in $libraries; do printf 'read_liberty -lib %s; ' "$library"; done)
-yosys -q -l lower.log -p "$read_libraries read_verilog -sv -icells inputs/lp_ungated.v; hierarchy -top lmu; techmap;
-    setundef -zero; setattr -set keep 1 t:\$_DFF_*; opt_clean; write_verilog -noattr -noexpr inputs/lp_ungated_gates.v" \
-    > /dev/null 2>&1 || refuse "lowering, see lower.log"
-step_done
+for fill in zero one; do
+    step "proof copy in one-bit gates, x as $fill"
+    yosys -q -l lower_$fill.log -p "$read_libraries read_verilog -sv -icells inputs/lp_ungated.v; hierarchy -top lmu;
+        techmap; setundef -$fill; setattr -set keep 1 t:\$_DFF_*; opt_clean;
+        write_verilog -noattr -noexpr inputs/lp_ungated_gates_$fill.v" > /dev/null 2>&1 || refuse "lowering, see lower_$fill.log"
+    step_done
 
-step "proof: release 1.3 rtl against the proof copy in gates"
-job rtl status lp_ungated_gates "fine_cells: both"
-status=$?
-step_done
-if [ $status -ne 0 ]; then
-    [ $status -eq 2 ] && localize
-    finish $status "the proof copy does not match release 1.3's rtl"
-fi
+    step "proof: release 1.3 rtl against the proof copy in gates, x as $fill"
+    job rtl_$fill status lp_ungated_gates_$fill "fine_cells: both"
+    status=$?
+    step_done
+    if [ $status -ne 0 ]; then
+        [ $status -eq 2 ] && localize rtl_$fill
+        finish $status "the proof copy does not match release 1.3's rtl"
+    fi
+done
 
 # the same through the flow's synthesis, with its stages as hints
 step "synthesis of the proof copy"
