@@ -128,7 +128,7 @@ NAND2x1, a BUFx4 and a tie cell: 322 gates, 26 tie cells and 24 flops
 (specification, Spare cells of the release).
 
 Figures of release 1.4, from the whole sign-off run with ``--record`` on the
-final database (build stamp 1104b2fc4846, routed DEF md5 05fbea24) and the
+final database (build stamp d05efd11f157, routed DEF md5 05fbea24) and the
 project's reports on it (runs/power_1500.rst): setup +17.5 ps at SS, hold +8.6 ps
 at FF in both modes, 79,940 placed cells of 11,950 um2, 4,446 hold buffers
 (3.16% of the cell area), SLVT 1.3% of the cells, 121.95 mW on the workload by

@@ -148,7 +148,9 @@ What failed
 Final database
 --------------
 
-The final database of release 1.4 (build stamp 1104b2fc4846, routed DEF md5 05fbea24) and release 1.3's, each
+The final database of release 1.4 (build stamp d05efd11f157, routed DEF md5 05fbea24; the runs below read the same
+DEF under stamp 1104b2fc4846, before the release's clock settings moved into flow/lmu_1500_lp/clock.tcl) and
+release 1.3's, each
 measured by the project's power script (``make lp-power``: the routed netlist simulated for its net activity on the
 run, extraction with the kit's rules, the timer's power report at SS, and the fixed macro power of the limits). On
 release 1.3's workload the script reads 287.84 mW against sign-off's 287.96 mW, every part within 0.5%; the run is

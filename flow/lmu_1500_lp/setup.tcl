@@ -18,14 +18,7 @@ lappend dont_use_cells *_ASAP7_75t_SL
 set spare_gates {INVx2 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 AOI22x1 OAI22x1 OAI22x1 XOR2x1 BUFx4}
 set spare_port_gates {INVx2 INVx2 INVx2 NAND2x1 BUFx4}
 
-# clock schedule
-# Each SRAM branch holds its clock gate, about 20 ps more than the grade's branch to the macro, and the registers
-# follow the latest SRAM by the ideal offset. The offset is therefore 14 ps below the grade's, so that the register
-# mean stays within the nominal insertion and the offsets within the grade's window. The hold repairs keep 45 ps of
-# hold uncertainty at the SRAM clock pins, so that the smaller offset keeps the SRAM inputs' hold and the window's
-# early bound.
-set sram_clock_offset -66
-set sram_hold_uncertainty 45
+source flow/lmu_1500_lp/clock.tcl
 
 # hold margins
 # Hold is repaired at global routing to the margin of the repair on the routed database, on wires estimated with
