@@ -1,9 +1,9 @@
 # Low-power re-implementation of the 1.5 GHz grade: every limit of the grade, and its power targets
 include = "signoff/lmu_1500.limits.toml"
 
-# power is judged on the same run as for the grade's releases
+# power is judged on the same run as for the grade's releases: the bench names a run by its plusargs, path stems dropped
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # at least 10% below the 287.96 mW of the grade with REPORT_WAITING, at SS on the same workload
 [[goal]]
