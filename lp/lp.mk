@@ -109,3 +109,37 @@ lp-gate-test: lp-source $(CELL_MODELS)
 	test $$status -eq 0 && grep -q '^GATE PASS' $(LP)/checks/gate.log
 
 .PHONY: lp-gate-test
+
+# the grade's replica unit beside release 1.0's on the same builds and reads, with each ring's older operand checked
+# against the history entry that it stands for
+# Release 1.0's unit, package, clock gate and SRAM wrapper are renamed so that both units elaborate together,
+# because its SRAM wrapper has no clock gate and no reset or scan_en input.
+LP_REPLICA_REFERENCE := $(LP)/checks/replica_reference.sv
+LP_REPLICA_MUTANT := $(LP)/checks/lmu_replica_mutant.sv
+LP_REPLICA_TEST_FILES := $(CELL_MODELS) $(LP_SOURCE)/tests/models/fakeram7_256x32.sv $(addprefix $(LP_SOURCE)/rtl/, \
+	lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x32.sv) $(LP_REPLICA_REFERENCE) lp/tests/replica_tb.sv
+
+$(LP_REPLICA_REFERENCE): $(addprefix rtl/,lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x32.sv lmu_replica.sv) FORCE
+	@mkdir -p $(@D)
+	cat $(filter-out FORCE,$^) | sed -E 's/\<(lmu_pkg|lmu_clock_gate|lmu_sram_256x32|lmu_replica)\>/\1_reference/g' > $@
+
+lp-replica-test: lp-source $(CELL_MODELS) $(LP_REPLICA_REFERENCE)
+	@mkdir -p $(LP)/checks
+	$(call simulate,replica_tb,$(LP_REPLICA_TEST_FILES) $(LP_SOURCE)/rtl/lmu_replica.sv,$(LP)/checks/replica.log); \
+	status=$$?; grep -E '^([0-9]+ (builds|port)|REPLICA (PASS|FAIL))' $(LP)/checks/replica.log; \
+	test $$status -eq 0 && grep -q '^REPLICA PASS' $(LP)/checks/replica.log
+
+# the mutant that the mutation run leaves alive: in IDLE ring 2 loads a stale history entry instead of zero
+# It shows on no port, so the target passes only if the older operand check fails the test.
+lp-replica-mutant: lp-source $(CELL_MODELS) $(LP_REPLICA_REFERENCE)
+	@mkdir -p $(LP)/checks
+	sed "/always_comb begin/,/older_next = '0;/ s/if (state == IDLE) begin/if ((state == IDLE) \&\& (u != 2)) begin/" \
+		$(LP_SOURCE)/rtl/lmu_replica.sv > $(LP_REPLICA_MUTANT)
+	@test "$$(grep -c '(u != 2)' $(LP_REPLICA_MUTANT))" -eq 1 || \
+		{ echo "the ring 2 mutation matched nothing in $(LP_SOURCE)/rtl/lmu_replica.sv"; exit 1; }
+	$(call simulate,replica_tb,$(LP_REPLICA_TEST_FILES) $(LP_REPLICA_MUTANT),$(LP)/checks/replica_mutant.log); \
+	status=$$?; grep -E '^([0-9]+ (builds|port)|REPLICA (PASS|FAIL))' $(LP)/checks/replica_mutant.log; \
+	test $$status -ne 0 && grep -q '^REPLICA FAIL' $(LP)/checks/replica_mutant.log && \
+		grep -q '^error: .*ring 2 older' $(LP)/checks/replica_mutant.log
+
+.PHONY: lp-replica-test lp-replica-mutant

@@ -63,6 +63,8 @@ step lp-random make lp-random-starts
 step lp-lane make lp-lane-test
 step lp-capture make lp-capture-test
 step lp-gate make lp-gate-test
+step lp-replica make lp-replica-test
+step lp-replica-mutant make lp-replica-mutant
 step lp-flow make lp
 step lp-routed make lp-check-routed
 step lp-slack make lp-check-slack

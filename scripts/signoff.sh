@@ -68,6 +68,8 @@ summary() {
     lane-test) grep -E '^LANE ' "$2" | tail -1 ;;
     gate-test) grep -E '^(cycles|GATE) ' "$2" | tr '\n' ' ' ;;
     capture-test) grep -E '^CAPTURE ' "$2" | tail -1 ;;
+    replica-test) grep -E '^REPLICA ' "$2" | tail -1 ;;
+    replica-mutant) grep -E '^[0-9]+ port mismatches' "$2" | sed 's/$/, so the test fails on survivor 6/' ;;
     *) tail -1 "$2" ;;
   esac
 }
@@ -120,6 +122,8 @@ if [ "$design" = lmu_1500_lp ]; then
   step power make lp-power
   step lane-test make lp-lane-test
   step capture-test make lp-capture-test
+  step replica-test make lp-replica-test
+  step replica-mutant make lp-replica-mutant
 fi
 if [ "$design" = lmu_1500 ] || [ "$design" = lmu_1500_status ]; then
   step lane-test make grade-lane-test
