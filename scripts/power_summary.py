@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Table of the power script's runs, and the workload's figure against the configuration's goal.
+"""Table of the power script's runs.
 
-usage: power_summary.py LIMITS GOAL_RUN NAME=FOLDER...
+usage: power_summary.py NAME=FOLDER...
 
-Each FOLDER holds power/power.txt of one run of tools/lp_power.sh. GOAL_RUN names the run that is held to the goal
-on power_mw in LIMITS. Exit 1 if a figure is missing or unreadable, or if that run is over the goal.
+Each FOLDER holds power/power.txt of one run of tools/lp_power.sh. Exit 1 if a figure is missing or unreadable.
+Sign-off holds release 1.4's workload to the goal; these runs are the ones that it does not measure.
 """
 
 import sys
-import tomllib
 
 FIGURES = ["power_mw", "internal_mw", "switching_mw", "leakage_mw", "macro_mw", "macro_fixed_mw", "sequential_mw",
            "combinational_mw", "clock_mw", "run_ns"]
@@ -28,17 +27,9 @@ def read_figures(folder):
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 2 or not all("=" in argument for argument in sys.argv[1:]):
         sys.exit(__doc__)
-    limits, goal_run = sys.argv[1], sys.argv[2]
-    runs = dict(argument.split("=", 1) for argument in sys.argv[3:])
-    goal = None
-    with open(limits, "rb") as handle:
-        for entry in tomllib.load(handle).get("goal", []):
-            if entry.get("figure") == "power_mw" and "max" in entry:
-                goal = float(entry["max"])
-    if goal is None or goal_run not in runs:
-        sys.exit(f"power_summary: no goal on power_mw in {limits}, or no run {goal_run}")
+    runs = dict(argument.split("=", 1) for argument in sys.argv[1:])
     try:
         table = {name: read_figures(folder) for name, folder in runs.items()}
     except (OSError, ValueError) as error:
@@ -50,12 +41,8 @@ def main():
         print(figure.ljust(18) + "".join(f"{table[name][figure]:22.2f}" for name in names))
     for name in names:
         print(f"power {name}: {table[name]['power_mw']:.2f} mW over {table[name]['run_ns'] / 1000:.2f} us")
-    power = table[goal_run]["power_mw"]
-    if power <= goal:
-        print(f"pass power_goal: {goal_run} {power:.2f} mW, at most {goal:.1f} mW")
-        return 0
-    print(f"FAIL power_goal: {goal_run} {power:.2f} mW, over {goal:.1f} mW")
-    return 1
+    print(f"pass power_runs: {len(names)} runs with every figure")
+    return 0
 
 
 if __name__ == "__main__":
