@@ -511,10 +511,11 @@ reran the static drop with the macros that one cycle can open at full clock powe
    * - P5
      - The static drop averages the gated clocks over the workload, while a capture bank being read is clocked
        for 256 cycles in a row. With four macros at release 1.3's full power the trial's worst drop was 2.22%,
-       against 1.20% averaged.
+       against 1.20% averaged. Both figures are from the trial layout; the case was not run on the final
+       database, whose averaged drop in sign-off is 1.19% on VDD and 0.94% on VSS (release 1.4.1).
      - low
      - None needed for the 2.7% goal; the case is recorded beside the averaged figure.
-     - the reviewer's grid run on the trial (VDD only)
+     - the reviewer's grid run on the trial (VDD only); sign-off's ir check on the final database (averaged)
    * - P6
      - Several statements of the plan did not match the trial: the register mean, the gate driving the macro
        directly, the gate's lead, the need for the reset term, the idle macro holding its read data under the
@@ -527,7 +528,8 @@ reran the static drop with the macros that one cycle can open at full clock powe
      - none
      - The workload is the busiest of the twelve runs (gates open 3.91%, 1.70% and 11.72% of cycles), and at
        most seven macros can be open in one cycle, which bounds the SRAM clock pins at 29 mW in any run.
-     - ``make lp-power`` on the workload and the busiest run, both releases
+     - sign-off's power check on the workload (release 1.4.1); ``make lp-power`` on the busiest run, both
+       releases, and on release 1.3's workload
    * - P8
      - A gate closed during a reset, in the cycle of a crossing's copy or in one access, and the fixed latencies.
      - none

@@ -28,36 +28,45 @@ clock tree and timing models are new (specification, Low-power
 implementation). Its views are built by ``make handoff`` into
 build/lmu_1500_lp/handoff/, and its LEF and Liberty are committed in
 views/lmu_1500_lp/. Everything in the sections Release 1.3 and 1.5 GHz grade
-holds for release 1.4 except what this section gives.
+holds for release 1.4 except what this section gives. Release 1.4.1 is release
+1.4's database signed off, with sign-off's power and drop figures; its layout,
+views and timing models are release 1.4's.
 
 Each SRAM macro takes its clock through a clock gate (ICG) that opens in the
 cycles of an access, while the core reset lasts and in scan shift. The gates
 are part of the block; the top sees no new port or mode.
 
-Power and drop at SS, from the project's power script on the final database
-(``make lp-power``), each figure with the fixed active power of every macro
-that sign-off counts (1.5 mW for each fakeram7_256x32, 2.5 mW for each
-fakeram_256x64):
+Power and static drop at SS on the workload come from sign-off's whole run on
+the final database (runs/release_1.4.1.rst), which counts the fixed active
+power of every macro (1.5 mW for each fakeram7_256x32, 2.5 mW for each
+fakeram_256x64). Sign-off measures the workload only, so the figures of
+``test=edges``, the next busiest run, come from the project's power script
+(``make lp-power``, runs/power_1500.rst):
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - figure
      - release 1.3
      - release 1.4
-   * - workload
-     - 287.84 mW
-     - 121.95 mW
-   * - edges (the next busiest run)
+   * - power, workload (sign-off)
+     - 287.96 mW
+     - 121.97 mW
+   * - power, edges (power script)
      - 279.82 mW
      - 112.50 mW
+   * - static drop, VDD (sign-off)
+     - 18.2 mV, 2.89%, at capture bank 15
+     - 7.49 mV, 1.19%, at a clock buffer in the south-west corner
+   * - static drop, VSS (sign-off)
+     - 17.4 mV, 2.76%, at capture bank 13
+     - 5.90 mV, 0.94%, at the same clock buffer
 
-Sign-off measures no power or drop for release 1.4, because its locked limits
-name a power run that the testbench does not have (README, Open items). Release
-1.3's static drop was 2.89% at 287.96 mW, and the drop falls with the power;
-the review's estimate on a trial layout of release 1.4 was 1.20% averaged over
-the workload and 2.22% with the seven macros that one cycle can open at full
-clock power.
+The drop is static, with each macro at its power averaged over the workload. A
+capture bank that the correlator reads is clocked for 256 cycles in a row; on a
+trial layout of release 1.4, four macros at release 1.3's ungated power raised
+the VDD drop from 1.20% to 2.22% (design review, Low-power implementation,
+P5). That case was not run on the final database.
 
 Clock tree: the core_clk register mean is 306.0 ps at SS, 14 ps later than
 release 1.3's 291.7 ps, and the port registers' mean, which a neighbour's tree
@@ -131,8 +140,9 @@ Figures of release 1.4, from the whole sign-off run with ``--record`` on the
 final database (build stamp d05efd11f157, routed DEF md5 05fbea24) and the
 project's reports on it (runs/power_1500.rst): setup +17.5 ps at SS, hold +8.6 ps
 at FF in both modes, 79,940 placed cells of 11,950 um2, 4,446 hold buffers
-(3.16% of the cell area), SLVT 1.3% of the cells, 121.95 mW on the workload by
-the project's power script, and the clock tree of doc/skew_table_lp.rst.
+(3.16% of the cell area), SLVT 1.3% of the cells, and the clock tree of
+doc/skew_table_lp.rst. Power and drop are those of sign-off's run of release
+1.4.1 on the same database (runs/release_1.4.1.rst).
 
 Release 1.3
 -----------

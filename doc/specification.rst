@@ -1363,4 +1363,6 @@ IR drop
 ~~~~~~~
 
 The static drop follows the power, 2.89% at 287.96 mW on release 1.3. The
-sign-off configuration keeps a tenth of the 3% limit in hand, a goal of 2.7%.
+sign-off configuration keeps a tenth of the 3% limit in hand, a goal of 2.7%. On
+release 1.4's final layout, sign-off reads 1.19% on VDD and 0.94% on VSS at
+121.97 mW, with the worst point at a clock buffer, no longer at a macro.

@@ -207,4 +207,51 @@ The project's scripts on the same database, from ``make signoff``::
     signoff: open ( signoff ), each listed in signoff/pending; not signed off
 
 Not measured: glitch power (the activity is zero-delay), the static drop of release 1.4 (sign-off's ir check cannot
-start, and the project has no drop analysis of its own), dynamic drop, corners other than SS.
+start, and the project has no drop analysis of its own; measured for release 1.4.1, below), dynamic drop, corners
+other than SS.
+
+Sign-off's figures (release 1.4.1)
+----------------------------------
+
+Once the locked limits named the workload as the testbench does (``test=workload,cases=cases``), sign-off's power and
+ir checks ran on the same database (routed DEF md5 05fbea24, build stamp d05efd11f157). The whole run of
+signoff/lmu_1500_lp.toml with ``--record`` in the working copy of release 1.4.1 ended SIGNOFF PASS with 30 checks
+passed, and its breakdown lies beside the power script's run of release 1.4 (``make lp-power`` at commit d13ffba, the
+run in the table above):
+
+==========================  ==========  ==========  ==========
+figure (mW)                 sign-off    script      difference
+==========================  ==========  ==========  ==========
+total                       121.97      121.95      +0.01%
+internal                    30.88       30.86       +0.06%
+switching                   14.06       14.06       0.00%
+leakage                     6.03        6.03        0.00%
+macros, with fixed power    83.05       83.04       +0.01%
+sequential                  18.18       18.16       +0.12%
+combinational               13.79       13.80       -0.06%
+clock                       6.94        6.94        0.00%
+run (ns)                    88,553      88,555      -2.5 ns
+==========================  ==========  ==========  ==========
+
+No part differs by 1% or more, so extraction and activity counting agree on this database. The runs differ by 2.5
+ns, under four core_clk cycles, because the testbench's random filler follows another sequence in each simulator.
+
+The static drop, with each macro at its power averaged over the workload and the supplies over their 14 pin shapes
+on M9 each, from sign-off's ir check::
+
+    ir pass drop/VDD 1.1883 % (at most 3), 7.49 mV at clkbuf_8_0__f__015150_ (17.928, 24.03)
+    ir pass drop/VSS 0.93619 % (at most 3), 5.9 mV at clkbuf_8_0__f__015150_ (17.928, 24.3)
+    goals pass power_mw 121.97 (at most 259)
+    goals pass ir_drop_pct 1.1883 (at most 2.7)
+
+=======  ===============================================  ====================================================
+rail     release 1.3                                      release 1.4
+=======  ===============================================  ====================================================
+VDD      18.2 mV, 2.89%, capture bank 15 (147.2, 131.1)   7.49 mV, 1.19%, clock buffer (17.9, 24.0)
+VSS      17.4 mV, 2.76%, capture bank 13 (125.5, 131.5)   5.90 mV, 0.94%, the same buffer (17.9, 24.3)
+=======  ===============================================  ====================================================
+
+With the gates, the macros no longer set the worst drop. It now lies at a clock tree buffer in the south-west
+corner, midway between two of the M9 supply stripes. The case of a capture bank clocked for 256 cycles in
+a row (2.22% on the trial layout, design review P5) was not run on the final database. Dynamic drop and glitch power
+remain unmeasured.

@@ -42,6 +42,7 @@ lmu_1500_lp,exceptions,13
 lmu_1500_lp,hold_slack_ns,0.00864
 lmu_1500_lp,max_delays_ns,2.4332
 lmu_1500_lp,period_ns,0.6666
+lmu_1500_lp,power_mw,121.968
 lmu_1500_lp,setup_slack_ns,0.017479
 lmu_1500_lp,synth_cells,69708
 lmu_1500_lp,timed_endpoints,58588

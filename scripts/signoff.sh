@@ -38,7 +38,7 @@ step() {
     status=FAIL
     failed="$failed $name"
   fi
-  printf '%-4s %-12s %5d s  %s\n' "$status" "$name" $((SECONDS - start)) "$(summary "$name" "$log")"
+  printf '%-4s %-14s %5d s  %s\n' "$status" "$name" $((SECONDS - start)) "$(summary "$name" "$log")"
 }
 
 # the line of each log that carries the result
