@@ -41,8 +41,10 @@ release_1.3.rst        whole sign-off   +25.1      0           +12.3     none   
 power_1500.rst         trial, ECO       +21.6      0           +12.4     none        0      11,718
 power_1500.rst         final, routed    +15.7      0           +8.5      none        0      11,906
 power_1500.rst         whole sign-off   +17.5      0           +8.6      none        0      11,950
+release_1.4.1.rst      whole sign-off   +17.5      0           +8.6      none        0      11,950
 release_1.4.rst        whole sign-off   +17.5      0           +8.6      none        0      11,950
 power_1500.rst         whole sign-off   +17.5      0           +8.6      none        0      11,950
+release_1.4.1.rst      whole sign-off   +17.5      0           +8.6      none        0      11,950
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -64,10 +66,11 @@ The row after it is the release run of release 1.3 (commit 31826ff) from a fresh
 The next four rows are release 1.4, the low-power re-implementation (runs/power_1500.rst): the first trial layout
 after its ECO stage, the final routed database in the flow's reading, the whole sign-off run with ``--record`` in
 the working copy (SIGNOFF OPEN on the power run's name), and the release run of commit d13ffba from a fresh clone
-(runs/release_1.4.rst), which ended SIGNOFF FAIL under the release bars on the same items. The last row is release
-1.4.1 on the same database: the whole sign-off run with ``--record`` in the working copy, once the locked limits
-named the workload as the testbench does, SIGNOFF PASS at 121.97 mW and 1.19% of static drop (runs/power_1500.rst,
-Sign-off's figures).
+(runs/release_1.4.rst), which ended SIGNOFF FAIL under the release bars on the same items. The last two rows are
+release 1.4.1 on the same database: the whole sign-off run with ``--record`` in the working copy, once the locked
+limits named the workload as the testbench does, SIGNOFF PASS at 121.97 mW and 1.19% of static drop
+(runs/power_1500.rst, Sign-off's figures), and the release run of commit e875b81 from a fresh clone, SIGNOFF PASS
+under the release bars (runs/release_1.4.1.rst).
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.
