@@ -256,6 +256,107 @@ if {$pin_lef ne ""} {
     puts "pins: $copied copied from $pin_lef"
 }
 
+# pins of a committed abstract on a new outline: each keeps its edge, layer, shape and place in the order along
+# its edge. West and east pins keep their height within the band, scaled to this band; north and south pins keep
+# their place across the die, scaled to this width. Each lands on a track of its layer, at least the closest pitch
+# of its edge in the abstract from the one before it.
+if {$pin_order_lef ne ""} {
+    set tech [ord::get_db_tech]
+    set lef [open $pin_order_lef]
+    set pin ""
+    set shapes {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> old_width old_height]} {
+        } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+                set pin ""
+            }
+        } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            lappend shapes [list $pin $layer $x1 $y1 $x2 $y2]
+            set pin ""
+        }
+    }
+    close $lef
+    set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+    if {[llength $shapes] != $signals} {
+        error "floorplan: $pin_order_lef places [llength $shapes] of the $signals signal pins"
+    }
+    # the abstract's band: its core margin, macro rows and halos are this floorplan's
+    set old_band_bottom [expr {$core_margin + $macro_height + $macro_halo}]
+    set old_band_top [expr {$old_height - $core_margin - $macro_height - $macro_halo}]
+    set edges {west {} east {} south {} north {}}
+    foreach shape $shapes {
+        lassign $shape pin layer x1 y1 x2 y2
+        if {$x1 <= 0.0} {
+            set edge west
+        } elseif {$x2 >= $old_width} {
+            set edge east
+        } elseif {$y1 <= 0.0} {
+            set edge south
+        } elseif {$y2 >= $old_height} {
+            set edge north
+        } else {
+            error "floorplan: pin $pin of $pin_order_lef lies on no edge"
+        }
+        set along [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+        dict lappend edges $edge [list $along {*}$shape]
+    }
+    set placed 0
+    foreach edge {west east south north} {
+        set pins [lsort -real -index 0 [dict get $edges $edge]]
+        if {![llength $pins]} {
+            continue
+        }
+        set pitch 1e9
+        for {set i 1} {$i < [llength $pins]} {incr i} {
+            set pitch [expr {min($pitch, [lindex $pins $i 0] - [lindex $pins $i-1 0])}]
+        }
+        set previous -1e9
+        foreach entry $pins {
+            lassign $entry along pin layer x1 y1 x2 y2
+            set layer_db [$tech findLayer $layer]
+            if {$edge in {west east}} {
+                set target [expr {$band_bottom + ($along - $old_band_bottom) * ($band_top - $band_bottom) / ($old_band_top - $old_band_bottom)}]
+                set grid [$block findTrackGrid $layer_db]
+                set origin [expr {[lindex [$grid getGridY] 0] / double($units)}]
+                set step [expr {([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / double($units)}]
+            } else {
+                set target [expr {$along * $die_width / $old_width}]
+                set grid [$block findTrackGrid $layer_db]
+                set origin [expr {[lindex [$grid getGridX] 0] / double($units)}]
+                set step [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / double($units)}]
+            }
+            set position [expr {$origin + round(($target - $origin) / $step) * $step}]
+            while {$position < $previous + $pitch - 0.0005} {
+                set position [expr {$position + $step}]
+            }
+            set previous $position
+            # the abstract's shape: its length across the edge and its width along it
+            set across [expr {$edge in {west east} ? $x2 - $x1 : $y2 - $y1}]
+            set half [expr {($edge in {west east} ? $y2 - $y1 : $x2 - $x1) / 2.0}]
+            switch $edge {
+                west { set box [list 0 [expr {$position - $half}] $across [expr {$position + $half}]] }
+                east { set box [list [expr {$die_width - $across}] [expr {$position - $half}] $die_width [expr {$position + $half}]] }
+                south { set box [list [expr {$position - $half}] 0 [expr {$position + $half}] $across] }
+                north { set box [list [expr {$position - $half}] [expr {$die_height - $across}] [expr {$position + $half}] $die_height] }
+            }
+            set bterm [$block findBTerm $pin]
+            set status PLACED
+            foreach bpin [$bterm getBPins] {
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer_db {*}[lmap value $box { expr {round($value * $units)} }]
+            $bpin setPlacementStatus $status
+            incr placed
+        }
+    }
+    puts "pins: $placed in the edge order of $pin_order_lef"
+}
+
 # scan flops
 set swapped [replace_scan_flops]
 puts "scan flops: $swapped"

@@ -40,6 +40,9 @@ set narrow_core_margin 20.0
 set row_min_width 4.0
 # a LEF abstract whose signal pin shapes the floorplan takes over, none when empty
 set pin_lef ""
+# a LEF abstract whose signal pins keep their edge, layer, shape and order along each edge, at positions spread over
+# this outline, none when empty
+set pin_order_lef ""
 
 # placement
 set place_density 0.62

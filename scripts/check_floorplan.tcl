@@ -226,6 +226,73 @@ if {abs($clock_x - $die_middle) > 2.0} {
 judge pin_sides [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "sample bus west and results east on $pin_layer_side, the rest north on $pin_layer_north, core_clk in the middle"}]
 
+# pin order of an earlier release's abstract: the same edge and layer, and the same order along each edge
+if {$pin_order_lef ne ""} {
+    set lef [open $pin_order_lef]
+    set pin ""
+    set wanted {west {} east {} south {} north {}}
+    set layers {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> old_width old_height]} {
+        } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            if {$x1 <= 0.0} {
+                dict lappend wanted west [list [expr {$y1 + $y2}] $pin]
+            } elseif {$x2 >= $old_width} {
+                dict lappend wanted east [list [expr {$y1 + $y2}] $pin]
+            } elseif {$y1 <= 0.0} {
+                dict lappend wanted south [list [expr {$x1 + $x2}] $pin]
+            } else {
+                dict lappend wanted north [list [expr {$x1 + $x2}] $pin]
+            }
+            dict set layers $pin $layer
+            set pin ""
+        }
+    }
+    close $lef
+    set found {west {} east {} south {} north {}}
+    set bad {}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set name [$port getName]
+        if {![dict exists $layers $name]} {
+            lappend bad "$name is not in the abstract"
+            continue
+        }
+        if {[llength [$port getBPins]] == 0} {
+            lappend bad "$name has no pin"
+            continue
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set edge [edge_of $port]
+        if {$edge eq "inside"} {
+            lappend bad "$name on no edge"
+            continue
+        }
+        dict lappend found $edge [list [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}] $name]
+        if {[layer_of $port] ne [dict get $layers $name]} {
+            lappend bad "$name on [layer_of $port], [dict get $layers $name] in the abstract"
+        }
+    }
+    set counts {}
+    foreach edge {west east south north} {
+        set order [lmap entry [lsort -real -index 0 [dict get $wanted $edge]] { lindex $entry 1 }]
+        set now [lmap entry [lsort -real -index 0 [dict get $found $edge]] { lindex $entry 1 }]
+        if {$order ne $now} {
+            for {set k 0} {$k < max([llength $order], [llength $now])} {incr k} {
+                if {[lindex $order $k] ne [lindex $now $k]} break
+            }
+            lappend bad "$edge edge: [expr {[lindex $now $k] eq "" ? "nothing" : [lindex $now $k]}] where the abstract has [expr {[lindex $order $k] eq "" ? "nothing" : [lindex $order $k]}] (pin [expr {$k + 1}])"
+        }
+        lappend counts "[llength $now] $edge"
+    }
+    judge pin_order [expr {[llength $bad] == 0}] \
+        [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "[join $counts {, }] in the edge, layer and order of [file tail [file dirname $pin_order_lef]]/[file tail $pin_order_lef]"}]
+}
+
 # routing layers
 set top_signal [lindex [split $signal_layers -] 1]
 set top_clock [lindex [split $clock_layers -] 1]
