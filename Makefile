@@ -156,6 +156,10 @@ endif
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=
 signoff:
+	scripts/signoff.sh lmu_1500_compact $(SIGNOFF_FLAGS)
+
+# release 1.4.1's whole sign-off on the low-power database
+signoff-release-1.4.1:
 	scripts/signoff.sh lmu_1500_lp $(SIGNOFF_FLAGS)
 
 # release 1.3's whole sign-off on the ECO database of the 1.5 GHz grade
@@ -231,7 +235,7 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
@@ -242,3 +246,4 @@ include grade/lmu_1500.mk
 include status/status.mk
 include lp/lp.mk
 include tools/lp.mk
+include compact/compact.mk

@@ -37,13 +37,6 @@ lp-abstracts: lp
 lp-views: lp
 	$(lp_make) VIEW_DIR=views/lmu_1500_lp views-database
 
-# hand-off of release 1.4, the product
-ifeq ($(BUILD),build/$(TOP))
-handoff: lp-handoff-database
-views: lp-views
-endif
-
-.PHONY: handoff views
 
 # release 1.0's targets on the low-power database: make lp-check-routed, lp-check-slack, lp-clock-report,
 # lp-skew-table, lp-hold-share, lp-check-floorplan, lp-early, lp-scan-shift, lp-xprop, lp-equivalence,
