@@ -1366,3 +1366,128 @@ The static drop follows the power, 2.89% at 287.96 mW on release 1.3. The
 sign-off configuration keeps a tenth of the 3% limit in hand, a goal of 2.7%. On
 release 1.4's final layout, sign-off reads 1.19% on VDD and 0.94% on VSS at
 121.97 mW, with the worst point at a clock buffer, no longer at a macro.
+
+Compact outline
+---------------
+
+Release 1.5 (lmu_1500_compact) implements release 1.4's RTL again in an
+outline a tenth smaller, for the next chip's floorplan, with every target of
+the 1.5 GHz grade and release 1.4.1's power and drop held. The function is not
+cut: 29 lanes, 42 macros, the same throughput and fixed latencies. Its sources
+are release 1.4's patched copy, unchanged, in build/lmu_1500_compact/src, and
+its sign-off configuration is signoff/lmu_1500_compact.toml. Its die area goal
+is 42,400 um2.
+
+Baseline
+~~~~~~~~
+
+Release 1.4 keeps release 1.3's outline, sized at a 63% starting utilization
+for a netlist that has since lost power but not area. The breakdown of its
+final database is recorded in the area record of the 1.5 GHz grade (Baseline).
+In short, the die is 305.154 x 154.44 um (47,128 um2), the macros take
+17,556 um2, the standard cells 11,906 um2, and the cell rows are 52% full at
+placement. The rows end about 19 um short of the core at each end, and the band
+between the macro rows is 63.96 um tall.
+
+Outline
+~~~~~~~
+
+The topology stays release 1.4's: two macro rows against the north and south
+core edges, the band between them, pins on the west, east and north edges. The
+band's height sets the outline. Its cells (11,339 um2 placed, about 11,900 um2
+after the clock tree and hold repair, on release 1.4's figures) are placed in
+the band's rows and in the row ends beside the macro rows, at a target density
+of 72% at placement and about 71% of the rows at the end. The macro rows are
+263.0 um long and fix no dimension, because a 2:1 core within 42,400 um2 is
+wider than that.
+
+A starting utilization of 71.25% (the 10,951 um2 of synthesized cells with scan
+and the 17,556 um2 of macros, over the core) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - die (um)
+     - 305.154 x 154.44
+     - 287.172 x 145.80
+   * - die area (um2)
+     - 47,128
+     - 41,870
+   * - core (um), rows
+     - 300.834 x 150.12, 556
+     - 282.852 x 141.48, 524
+   * - starting utilization
+     - 63.1%
+     - 71.2%
+   * - band height (um)
+     - 63.96
+     - 55.32
+   * - row ends beside each macro row (um)
+     - 18.9
+     - 9.9
+   * - cell rows (um2)
+     - 22,001
+     - 16,858
+   * - row density at placement
+     - 52.3%
+     - 68.0%
+
+The row count is even and puts the north row's M4 pins on tracks, as in every
+release. The die is 11.2% smaller than release 1.4's, 1.3% under the goal.
+
+Macros
+~~~~~~
+
+The macros keep release 1.4's rows, pairs and orientation: pins toward a
+shared channel, backs abutted, sites 0 and 1 in the south row and 2 and 3 in the
+north, bin banks at the east end of each row, the replica banks in the rows.
+The channels keep their widths (5.0 um for a 256x32 pair, 7.0 um for a 256x64
+pair). A 256x32 macro has 75 signal pins on M4 at its pin edge, and a 256x64
+macro 139; a 5.0 um channel gives 138 vertical tracks on M3, 104 on M5 and 78
+on M7 for the two macros' wires out of its mouth. The channels carry hard
+blockages and a 4.32 um soft blockage at each mouth, as before. The replica
+banks stay in the rows because the rows leave 9.9 um at each end, above the
+8 um that the floorplan needs there for taps and the west and east spare groups.
+
+Pins
+~~~~
+
+Every pin keeps release 1.4's edge, layer, shape and order along its edge. The
+42 west pins (samples in) and the 109 east pins (samples out and reports) keep
+their height within the band, scaled to the new band, on M4 tracks at least
+0.096 um apart, which is their closest pitch in release 1.4. The 126 north pins
+keep their place across the die, scaled to the new width, on M5 tracks, with
+core_clk in the middle of the north edge. The floorplan script reads the
+pins' order from release 1.4's committed abstract, and the floorplan check
+compares it pin by pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.4's straps and pitches (M5 and M6 every 5.4 um, M7
+every 10.8 um, M8 and M9 every 21.6 um), so the new outline has proportionally
+fewer straps. The block draws release 1.4's power on 11% less area, so the
+static drop is expected to rise by about that share, from 1.19% to about 1.4%,
+against the goal of 2.7%.
+
+Placement and recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placement aims at 72% density. Standard-cell area could be recovered from
+hold buffers (376 um2 in release 1.4), repair and port buffers and upsized cells
+on paths with slack, but the outline above holds release 1.4's cell area at 71%
+of the rows, so no recovery is planned. Release 1.4's spare mix stays, sized to
+what release 1.3's ECO needed (Spare cells of the release).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is rebuilt for the new outline with release 1.4's schedule: the
+registers follow the latest SRAM by an ideal offset of 66 ps, with 45 ps of
+hold uncertainty at the SRAM clock pins for the hold repairs. Release 1.4
+missed the nominal insertion by 6 ps (306.0 ps) and kept 20 ps of SRAM input
+setup only up to an offset of 70.1 ps. The shorter band shortens the trunk, so
+both are judged again on this outline.
