@@ -37,6 +37,7 @@ if {[llength $delays]} {
 # repair
 estimate_parasitics -placement
 repair_design -slew_margin 10
+sram_setup_for_repair
 repair_timing -setup
 sram_hold_for_repair
 repair_timing -hold -hold_margin $cts_hold_margin

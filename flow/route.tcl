@@ -9,6 +9,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
 repair_design -slew_margin 10
+sram_setup_for_repair
 repair_timing -setup
 sram_hold_for_repair
 foreach {layer resistance capacitance} $route_hold_layer_rc {

@@ -73,6 +73,9 @@ set route_hold_margin 5
 set route_hold_layer_rc {}
 # hold uncertainty at the sram clock pins for those repairs, in place of the clock's, in ps; 0 leaves the clock's
 set sram_hold_uncertainty 0
+# setup uncertainty at the sram clock pins for the setup repairs after the tree, in place of the clock's, in ps; 0
+# leaves the clock's
+set sram_setup_uncertainty 0
 
 # ECO: margins of a repair on the routed database, and the slacks below which it repairs, in ps
 set eco_hold_margin 5
@@ -220,6 +223,16 @@ proc sram_hold_for_repair {} {
     if {$::sram_hold_uncertainty > 0} {
         set masters "ref_name == $::capture_master || ref_name == $::bin_master"
         set_clock_uncertainty -hold $::sram_hold_uncertainty \
+            [get_pins -of_objects [get_cells -filter $masters *] -filter "name == clk"]
+    }
+}
+
+# a larger setup uncertainty at the sram clock pins, for the repairs alone, so that the sram inputs keep setup in hand
+# for the early side of the offset window
+proc sram_setup_for_repair {} {
+    if {$::sram_setup_uncertainty > 0} {
+        set masters "ref_name == $::capture_master || ref_name == $::bin_master"
+        set_clock_uncertainty -setup $::sram_setup_uncertainty \
             [get_pins -of_objects [get_cells -filter $masters *] -filter "name == clk"]
     }
 }

@@ -1,6 +1,11 @@
 # clock schedule of the compact outline
-# Release 1.4's schedule to start: each SRAM branch holds its clock gate and the buffer that the tree builder roots
-# below it, the registers follow the latest SRAM by the ideal offset, and the hold repairs keep 45 ps of hold
-# uncertainty at the SRAM clock pins.
+# Release 1.4's schedule: each SRAM branch holds its clock gate and the buffer that the tree builder roots below it,
+# and the registers follow the latest SRAM by the ideal offset of 66 ps.
 set sram_clock_offset -66
-set sram_hold_uncertainty 45
+
+# The repairs after the tree see 80 ps of setup uncertainty at the SRAM clock pins, against the clock's 22 ps, so that
+# every SRAM input keeps 20 ps of setup at SS up to the window's offset of 90 ps. On the first layout the replica
+# banks' enable paths, padded by hold buffers, allowed an offset of 60.7 ps only. The hold repairs see 35 ps at those
+# pins, enough for the window's 45 ps with hold to spare.
+set sram_setup_uncertainty 80
+set sram_hold_uncertainty 35
