@@ -184,6 +184,14 @@ hold-share: $(FINAL)/$(TOP).gds
 	status=$$?; grep -E '^(hold|pass|FAIL)' $(BUILD)/reports/hold_share.txt; \
 	test $$status -eq 0 && grep -q '^pass' $(BUILD)/reports/hold_share.txt
 
+# area breakdown of the final layout: floorplan, keep-outs, cells by kind and unit, open area and routing demand by
+# region, from a global route of the final placement
+area-breakdown: $(FINAL)/$(TOP).gds scripts/area_breakdown.tcl
+	AREA_DEF=$(FINAL)/$(TOP).def AREA_REPORT=$(BUILD)/reports/area_breakdown.txt \
+	$(call run_report,scripts/area_breakdown.tcl,$(BUILD)/logs/area_breakdown.log); \
+	status=$$?; grep -E '^ *(die|core|macros|functional cells|FAIL)' $(BUILD)/reports/area_breakdown.txt; \
+	test $$status -eq 0 && ! grep -q '^FAIL' $(BUILD)/reports/area_breakdown.txt
+
 # clock arrivals and sram slack on the final database, one corner and mode a session, and the skew table
 CLOCK_SESSIONS := ss_func ff_func ss_shift ff_shift
 CLOCK_REPORTS := $(foreach session,$(CLOCK_SESSIONS),$(BUILD)/reports/clock_$(session).tsv)
@@ -235,7 +243,7 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: area-breakdown gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
