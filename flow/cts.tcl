@@ -36,7 +36,9 @@ if {[llength $delays]} {
 
 # repair
 estimate_parasitics -placement
+case_ports_free {""}
 repair_design -slew_margin 10
+case_ports_held {""}
 sram_setup_for_repair
 repair_timing -setup
 sram_hold_for_repair

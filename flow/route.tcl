@@ -8,7 +8,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 reread_constraints
+case_ports_free {func shift}
 repair_design -slew_margin 10
+case_ports_held {func shift}
+set_mode func
 sram_setup_for_repair
 repair_timing -setup
 sram_hold_for_repair

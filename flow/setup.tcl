@@ -65,6 +65,10 @@ set clock_max_skew 40
 # further options of the tree builder
 set clock_tree_options {}
 
+# the design repairs after the tree and at global routing also see the slews of the scan_en tree, which case analysis
+# hides from them, when 1
+set late_case_port_repair 0
+
 # hold margins of the repairs after the tree and after global routing, in ps
 set cts_hold_margin 5
 set route_hold_margin 5
@@ -234,6 +238,32 @@ proc sram_setup_for_repair {} {
         set masters "ref_name == $::capture_master || ref_name == $::bin_master"
         set_clock_uncertainty -setup $::sram_setup_uncertainty \
             [get_pins -of_objects [get_cells -filter $masters *] -filter "name == clk"]
+    }
+}
+
+# The constraints hold scan_en constant in both modes, so the timer gives its tree no slew, while sign-off judges every
+# pin's slew. Its case analysis is lifted for the design repair and set again after it. test_mode keeps its own,
+# which selects the clocks.
+proc case_ports_free {modes} {
+    if {!$::late_case_port_repair} {
+        return
+    }
+    foreach mode $modes {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+proc case_ports_held {modes} {
+    if {!$::late_case_port_repair} {
+        return
+    }
+    foreach mode $modes value {0 1} {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        set_case_analysis $value [get_ports scan_en]
     }
 }
 

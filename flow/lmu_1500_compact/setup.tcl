@@ -24,6 +24,11 @@ set spare_port_gates {INVx2 INVx2 INVx2 NAND2x1 BUFx4}
 
 source flow/lmu_1500_compact/clock.tcl
 
+# repair
+# The scan_en tree is repaired again after the tree and at global routing. On the first layout an inverter that
+# repair had put on it at placement drove 21 fF through the band after routing, 361 ps of slew at SS against 320.
+set late_case_port_repair 1
+
 # hold margins
 # Hold is repaired at global routing to the margin of the repair on the routed database, on wires estimated with
 # layer values fitted to the extracted clock nets of a routed layout (release 1.4's fit).
