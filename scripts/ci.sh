@@ -32,11 +32,11 @@ step tables python3 model/gen_tables.py
 # generated cases match their generator
 step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases'
 
-# The flows of releases 1.0 to 1.3 are left to their release runs, which rebuild their databases byte for byte.
-# CI keeps every release's function and builds release 1.4's flow at full size.
+# The flows of releases 1.0 to 1.4 are left to their release runs, which rebuild their databases byte for byte.
+# CI keeps every release's function and builds release 1.5's flow at full size.
 
 # releases 1.0 to 1.3: lock, design, bench and coverage of each copy, the grade's unit tests and release 1.3's random
-# starts (mutants run on release 1.4's copy, which holds the same testbench)
+# starts (mutants run on release 1.5's copy, which holds the same testbench)
 step function signoff run signoff/lmu.toml --only lock,design,bench,coverage --out build/signoff-function -j 8
 step offset-source make offset-source
 step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage \
@@ -51,35 +51,41 @@ step status-function signoff run signoff/lmu_1500_status.toml --only lock,design
   --out build/signoff-status-function -j 8
 step status-random make status-random-starts
 
-# release 1.4, the low-power re-implementation: its copy's function with the mutants, which run beside the flow,
-# then its flow through detailed routing and the ECO stage, its checks, the proof against release 1.3's RTL, and its
-# hand-off views against the committed ones
+# release 1.4, the low-power re-implementation: its copy's function, its unit tests with the test that fails on
+# survivor 6, and the proof of its RTL against release 1.3's
 step lp-source make lp-source
-mkdir -p build/ci
-signoff run signoff/lmu_1500_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff-lp-function -j 6 \
-  > build/ci/lp-function.log 2>&1 &
-lp_function=$!
+step lp-function signoff run signoff/lmu_1500_lp.toml --only lock,design,bench,coverage \
+  --out build/signoff-lp-function -j 8
 step lp-random make lp-random-starts
 step lp-lane make lp-lane-test
 step lp-capture make lp-capture-test
 step lp-gate make lp-gate-test
 step lp-replica make lp-replica-test
 step lp-replica-mutant make lp-replica-mutant
-step lp-flow make lp
-step lp-routed make lp-check-routed
-step lp-slack make lp-check-slack
-step lp-clocks make lp-clock-report
-step lp-hold make lp-hold-share
-step lp-floorplan make lp-check-floorplan
-step lp-early make lp-early
-step lp-equivalence make lp-equivalence
 step lp-proof make lp-proof
-step lp-handoff make handoff
-step lp-rebuilt signoff run signoff/lmu_1500_lp.toml --only rebuilt --out build/signoff-lp-rebuilt
-wait $lp_function
-lp_function_status=$?
-tail -8 build/ci/lp-function.log
-step lp-function test $lp_function_status -eq 0
+
+# release 1.5, the compact outline: its copy's function with the mutants, which run beside the flow, then its flow
+# through detailed routing and the ECO stage, its checks and its hand-off views against the committed ones
+step compact-source make compact-source
+step compact-copy diff -r build/lmu_1500_lp/src build/lmu_1500_compact/src
+mkdir -p build/ci
+signoff run signoff/lmu_1500_compact.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-compact-function -j 6 > build/ci/compact-function.log 2>&1 &
+compact_function=$!
+step compact-flow make compact
+step compact-routed make compact-check-routed
+step compact-slack make compact-check-slack
+step compact-clocks make compact-clock-report
+step compact-hold make compact-hold-share
+step compact-floorplan make compact-check-floorplan
+step compact-early make compact-early
+step compact-equivalence make compact-equivalence
+step compact-handoff make handoff
+step compact-rebuilt signoff run signoff/lmu_1500_compact.toml --only rebuilt --out build/signoff-compact-rebuilt
+wait $compact_function
+compact_function_status=$?
+tail -8 build/ci/compact-function.log
+step compact-function test $compact_function_status -eq 0
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
