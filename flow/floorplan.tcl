@@ -313,26 +313,43 @@ if {$pin_order_lef ne ""} {
         for {set i 1} {$i < [llength $pins]} {incr i} {
             set pitch [expr {min($pitch, [lindex $pins $i 0] - [lindex $pins $i-1 0])}]
         }
+        set positions {}
         set previous -1e9
         foreach entry $pins {
             lassign $entry along pin layer x1 y1 x2 y2
-            set layer_db [$tech findLayer $layer]
+            set grid [$block findTrackGrid [$tech findLayer $layer]]
             if {$edge in {west east}} {
                 set target [expr {$band_bottom + ($along - $old_band_bottom) * ($band_top - $band_bottom) / ($old_band_top - $old_band_bottom)}]
-                set grid [$block findTrackGrid $layer_db]
-                set origin [expr {[lindex [$grid getGridY] 0] / double($units)}]
-                set step [expr {([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / double($units)}]
+                set lines [$grid getGridY]
             } else {
                 set target [expr {$along * $die_width / $old_width}]
-                set grid [$block findTrackGrid $layer_db]
-                set origin [expr {[lindex [$grid getGridX] 0] / double($units)}]
-                set step [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / double($units)}]
+                set lines [$grid getGridX]
             }
+            set origin [expr {[lindex $lines 0] / double($units)}]
+            set step [expr {([lindex $lines 1] - [lindex $lines 0]) / double($units)}]
             set position [expr {$origin + round(($target - $origin) / $step) * $step}]
             while {$position < $previous + $pitch - 0.0005} {
                 set position [expr {$position + $step}]
             }
+            lappend positions $position
             set previous $position
+        }
+
+        # west and east pins that the pitch pushed above the band move back down, the top one to the band's edge
+        if {$edge in {west east}} {
+            set limit $band_top
+            for {set k [expr {[llength $pins] - 1}]} {$k >= 0} {incr k -1} {
+                set position [lindex $positions $k]
+                while {$position > $limit + 0.0005} {
+                    set position [expr {$position - $step}]
+                }
+                lset positions $k $position
+                set limit [expr {$position - $pitch}]
+            }
+        }
+
+        foreach entry $pins position $positions {
+            lassign $entry along pin layer x1 y1 x2 y2
             # the abstract's shape: its length across the edge and its width along it
             set across [expr {$edge in {west east} ? $x2 - $x1 : $y2 - $y1}]
             set half [expr {($edge in {west east} ? $y2 - $y1 : $x2 - $x1) / 2.0}]
@@ -349,7 +366,7 @@ if {$pin_order_lef ne ""} {
                 odb::dbBPin_destroy $bpin
             }
             set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $layer_db {*}[lmap value $box { expr {round($value * $units)} }]
+            odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value $box { expr {round($value * $units)} }]
             $bpin setPlacementStatus $status
             incr placed
         }

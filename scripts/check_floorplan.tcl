@@ -277,6 +277,17 @@ if {$pin_order_lef ne ""} {
             lappend bad "$name on [layer_of $port], [dict get $layers $name] in the abstract"
         }
     }
+    # west and east pins face the band between the macro rows and their halos
+    set band_low [expr {[tcl::mathfunc::max {*}[lmap inst [dict get $rows south] { um [[$inst getBBox] yMax] }]] + $macro_halo}]
+    set band_high [expr {[tcl::mathfunc::min {*}[lmap inst [dict get $rows north] { um [[$inst getBBox] yMin] }]] - $macro_halo}]
+    foreach edge {west east} {
+        foreach entry [dict get $found $edge] {
+            lassign $entry twice name
+            if {$twice / 2.0 < $band_low * $units - 0.5 || $twice / 2.0 > $band_high * $units + 0.5} {
+                lappend bad [format "%s at y %.3f um, outside the band %.2f to %.2f um" $name [um [expr {$twice / 2.0}]] $band_low $band_high]
+            }
+        }
+    }
     set counts {}
     foreach edge {west east south north} {
         set order [lmap entry [lsort -real -index 0 [dict get $wanted $edge]] { lindex $entry 1 }]
