@@ -53,6 +53,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASR* *DFF*_ASAP7_7
 set spare_pitch 0
 set spare_gates {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4}
 set spare_port_gates {}
+# spare columns: every spare_pitch um from half a pitch inside the core when 0, or as many as the core's width over
+# the pitch rounded up, spread evenly over it, when 1
+set spare_columns_spread 0
 
 # clock schedule
 # every sram is clocked this much ahead of the registers, ideal until the tree is built

@@ -28,8 +28,19 @@ foreach inst [$block getInsts] {
 
 # grid points, two rows at a third and two thirds of the band
 set pitch [expr {round($spare_pitch * $units)}]
+set columns {}
+if {$spare_columns_spread} {
+    set count [expr {int(ceil(double([$core dx]) / $pitch))}]
+    for {set column 0} {$column < $count} {incr column} {
+        lappend columns [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($count))}]
+    }
+} else {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        lappend columns $x
+    }
+}
 set points {}
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+foreach x $columns {
     foreach fraction {0.3333 0.6667} {
         lappend points [list $x [expr {round($band_bottom + $fraction * ($band_top - $band_bottom))}]]
     }
