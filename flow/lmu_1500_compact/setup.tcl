@@ -3,9 +3,10 @@ source flow/lmu_1500/setup.tcl
 
 # floorplan
 # The compact outline (specification, Compact outline): 71.25% of this netlist's cells with scan and the SRAMs gives
-# a core of 5,237 sites by 524 rows (282.798 x 141.48 um), a die of 287.118 x 145.80 um (41,862 um2).
+# a core of 5,238 sites by 524 rows (282.852 x 141.48 um), a die of 287.172 x 145.80 um (41,870 um2).
 set core_utilization 0.7125
-# The macro rows (263 um) leave 9.9 um at each end of this core: the replica banks stay in the rows.
+# The macro rows (263 um) leave 9.9 um at each end of this core, 7.4 um of rows beside the halo: the replica banks
+# stay in the rows.
 set narrow_core_margin 8.0
 # release 1.4's pins, their edges, layers and order along each edge, spread over the new outline
 set pin_order_lef views/lmu_1500_lp/lmu.lef
@@ -21,6 +22,9 @@ lappend dont_use_cells *_ASAP7_75t_SL
 # the sample and report ports, as release 1.3's ECO needed them
 set spare_gates {INVx2 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 AOI22x1 OAI22x1 OAI22x1 XOR2x1 BUFx4}
 set spare_port_gates {INVx2 INVx2 INVx2 NAND2x1 BUFx4}
+# The 25 um pitch leaves 11 columns on this core against 12 on release 1.4's, and registers at the east end up to
+# 78 um from a spare flop; 12 columns spread evenly over the core keep release 1.4's count.
+set spare_columns_spread 1
 
 source flow/lmu_1500_compact/clock.tcl
 
