@@ -86,9 +86,10 @@ case $design in
     # release 1.3's layout is the start of the frozen footprint check; the sources first, then both layouts
     step layout bash -c 'make --no-print-directory status-source && make --no-print-directory -j 2 lp status' ;;
   lmu_1500_compact)
-    # release 1.4's layout is the start of the frozen pin order check
+    # release 1.4's layout is the start of the frozen pin order check. The sources come first and one make builds
+    # both layouts, so that no two makes write the same source stamps.
     step layout bash -c 'make --no-print-directory status-source && make --no-print-directory lp-source &&
-      make --no-print-directory compact-source && make --no-print-directory -j 2 lp compact' ;;
+      make --no-print-directory compact-source && make --no-print-directory -j 2 lp-gds compact-gds' ;;
 esac
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
