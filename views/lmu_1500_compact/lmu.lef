@@ -751,7 +751,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.56 287.172 100.584 ;
+        RECT  287.088 100.224 287.172 100.248 ;
     END
   END rpt_data[10]
   PIN rpt_data[11]
@@ -759,7 +759,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.752 287.172 100.776 ;
+        RECT  287.088 100.416 287.172 100.44 ;
     END
   END rpt_data[11]
   PIN rpt_data[12]
@@ -799,7 +799,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.176 287.172 100.2 ;
+        RECT  287.088 99.84 287.172 99.864 ;
     END
   END rpt_data[16]
   PIN rpt_data[17]
@@ -807,7 +807,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.736 287.172 98.76 ;
+        RECT  287.088 98.4 287.172 98.424 ;
     END
   END rpt_data[17]
   PIN rpt_data[18]
@@ -839,7 +839,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.6 287.172 99.624 ;
+        RECT  287.088 99.264 287.172 99.288 ;
     END
   END rpt_data[20]
   PIN rpt_data[21]
@@ -847,7 +847,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.12 287.172 99.144 ;
+        RECT  287.088 98.784 287.172 98.808 ;
     END
   END rpt_data[21]
   PIN rpt_data[22]
@@ -871,7 +871,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.888 287.172 99.912 ;
+        RECT  287.088 99.552 287.172 99.576 ;
     END
   END rpt_data[24]
   PIN rpt_data[25]
@@ -919,7 +919,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.544 287.172 98.568 ;
+        RECT  287.088 98.208 287.172 98.232 ;
     END
   END rpt_data[2]
   PIN rpt_data[30]
@@ -935,7 +935,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.792 287.172 99.816 ;
+        RECT  287.088 99.456 287.172 99.48 ;
     END
   END rpt_data[31]
   PIN rpt_data[32]
@@ -959,7 +959,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.208 287.172 98.232 ;
+        RECT  287.088 98.016 287.172 98.04 ;
     END
   END rpt_data[34]
   PIN rpt_data[35]
@@ -975,7 +975,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.024 287.172 99.048 ;
+        RECT  287.088 98.688 287.172 98.712 ;
     END
   END rpt_data[36]
   PIN rpt_data[37]
@@ -999,7 +999,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.504 287.172 99.528 ;
+        RECT  287.088 99.168 287.172 99.192 ;
     END
   END rpt_data[39]
   PIN rpt_data[3]
@@ -1015,7 +1015,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.464 287.172 100.488 ;
+        RECT  287.088 100.128 287.172 100.152 ;
     END
   END rpt_data[40]
   PIN rpt_data[41]
@@ -1023,7 +1023,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.64 287.172 98.664 ;
+        RECT  287.088 98.304 287.172 98.328 ;
     END
   END rpt_data[41]
   PIN rpt_data[42]
@@ -1031,7 +1031,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.272 287.172 100.296 ;
+        RECT  287.088 99.936 287.172 99.96 ;
     END
   END rpt_data[42]
   PIN rpt_data[43]
@@ -1039,7 +1039,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.848 287.172 100.872 ;
+        RECT  287.088 100.512 287.172 100.536 ;
     END
   END rpt_data[43]
   PIN rpt_data[44]
@@ -1079,7 +1079,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.368 287.172 100.392 ;
+        RECT  287.088 100.032 287.172 100.056 ;
     END
   END rpt_data[48]
   PIN rpt_data[49]
@@ -1087,7 +1087,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.832 287.172 98.856 ;
+        RECT  287.088 98.496 287.172 98.52 ;
     END
   END rpt_data[49]
   PIN rpt_data[4]
@@ -1095,7 +1095,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.408 287.172 99.432 ;
+        RECT  287.088 99.072 287.172 99.096 ;
     END
   END rpt_data[4]
   PIN rpt_data[50]
@@ -1119,7 +1119,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.696 287.172 99.72 ;
+        RECT  287.088 99.36 287.172 99.384 ;
     END
   END rpt_data[52]
   PIN rpt_data[53]
@@ -1127,7 +1127,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.312 287.172 99.336 ;
+        RECT  287.088 98.976 287.172 99 ;
     END
   END rpt_data[53]
   PIN rpt_data[54]
@@ -1151,7 +1151,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.656 287.172 100.68 ;
+        RECT  287.088 100.32 287.172 100.344 ;
     END
   END rpt_data[56]
   PIN rpt_data[57]
@@ -1215,7 +1215,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 100.08 287.172 100.104 ;
+        RECT  287.088 99.744 287.172 99.768 ;
     END
   END rpt_data[63]
   PIN rpt_data[6]
@@ -1231,7 +1231,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.216 287.172 99.24 ;
+        RECT  287.088 98.88 287.172 98.904 ;
     END
   END rpt_data[7]
   PIN rpt_data[8]
@@ -1239,7 +1239,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 99.984 287.172 100.008 ;
+        RECT  287.088 99.648 287.172 99.672 ;
     END
   END rpt_data[8]
   PIN rpt_data[9]
@@ -1247,7 +1247,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.928 287.172 98.952 ;
+        RECT  287.088 98.592 287.172 98.616 ;
     END
   END rpt_data[9]
   PIN rpt_last
@@ -2111,7 +2111,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 97.872 287.172 97.896 ;
+        RECT  287.088 97.824 287.172 97.848 ;
     END
   END sout_data[29]
   PIN sout_data[2]
@@ -2135,7 +2135,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.112 287.172 98.136 ;
+        RECT  287.088 97.92 287.172 97.944 ;
     END
   END sout_data[31]
   PIN sout_data[3]
@@ -2183,7 +2183,7 @@ MACRO lmu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  287.088 98.304 287.172 98.328 ;
+        RECT  287.088 98.112 287.172 98.136 ;
     END
   END sout_data[8]
   PIN sout_data[9]
