@@ -192,6 +192,13 @@ area-breakdown: $(FINAL)/$(TOP).gds scripts/area_breakdown.tcl
 	status=$$?; grep -E '^ *(die|core|macros|functional cells|FAIL)' $(BUILD)/reports/area_breakdown.txt; \
 	test $$status -eq 0 && ! grep -q '^FAIL' $(BUILD)/reports/area_breakdown.txt
 
+# first-entry changes of the committed timing models between two releases (integration notes)
+OLD_VIEWS ?= views/lmu_1500_lp
+NEW_VIEWS ?= views/lmu_1500_compact
+view-changes: scripts/view_changes.py
+	python3 scripts/view_changes.py $(OLD_VIEWS)/$(TOP)_ss.lib $(OLD_VIEWS)/$(TOP)_ff.lib \
+		$(NEW_VIEWS)/$(TOP)_ss.lib $(NEW_VIEWS)/$(TOP)_ff.lib --old-name $(notdir $(OLD_VIEWS)) --new-name $(notdir $(NEW_VIEWS))
+
 # clock arrivals and sram slack on the final database, one corner and mode a session, and the skew table
 CLOCK_SESSIONS := ss_func ff_func ss_shift ff_shift
 CLOCK_REPORTS := $(foreach session,$(CLOCK_SESSIONS),$(BUILD)/reports/clock_$(session).tsv)
@@ -243,7 +250,7 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: area-breakdown gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: area-breakdown view-changes gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk

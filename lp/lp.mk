@@ -38,6 +38,14 @@ lp-views: lp
 	$(lp_make) VIEW_DIR=views/lmu_1500_lp views-database
 
 
+# hand-off of release 1.4 (1.4.1), the low-power re-implementation before the compact outline of release 1.5
+ifeq ($(BUILD),build/$(TOP))
+handoff-release-1.4.1: lp-handoff-database
+views-release-1.4.1: lp-views
+endif
+
+.PHONY: handoff-release-1.4.1 views-release-1.4.1
+
 # release 1.0's targets on the low-power database: make lp-check-routed, lp-check-slack, lp-clock-report,
 # lp-skew-table, lp-hold-share, lp-check-floorplan, lp-early, lp-scan-shift, lp-xprop, lp-equivalence,
 # lp-handoff-database, lp-synth, lp-place, lp-cts, lp-route
