@@ -136,7 +136,7 @@ fi
 if [ "$design" = lmu_1500_compact ]; then
   # The RTL is release 1.4's: its unit tests and random starts run on release 1.4's copy, which must equal this one.
   step source bash -c 'diff -r build/lmu_1500_lp/src build/lmu_1500_compact/src &&
-    echo "the sources equal release 1.4's patched copy"'
+    echo "the sources equal the patched copy of release 1.4"'
   step gate-test make lp-gate-test
   step random-starts make lp-random-starts
   step lane-test make lp-lane-test
