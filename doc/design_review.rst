@@ -552,3 +552,121 @@ reran the static drop with the macros that one cycle can open at full clock powe
 Not checked by the review: sign-off itself, TT timing, flat timing at a top, the hand-off views' clock latency,
 the VSS grid in the active-macro case, dynamic drop, and a bench run busier than the workload, which P7 bounds by
 reasoning.
+
+Compact outline
+---------------
+
+The area plan (specification, Compact outline) was reviewed against the requirements and the specification by a
+reviewer who had no part in the plan, on release 1.4's final database and on the first compact layout, which
+reached the ECO stage during the review. The reviewer read the timer one corner a session on copies of both
+databases (reproducing the flow's worst setup within 0.05 ps), read sign-off's first run on the compact layout,
+reran the static drop with release 1.4's grid method, and scanned pins, channels, density and spare reach with
+scripts of its own. The fixes went through the flow afterwards, and the last column gives the check on the final
+database (build stamp 772894caa9de).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - On the first layout the SRAM inputs kept 20 ps of setup at SS only up to an offset of 60.7 ps, against the
+       window's 90 ps. Replica bank 0's ce_in and bank 1's addr_in carried two or three hold buffers each (86 to
+       120 ps at SS) on their setup paths, while the same pins held 66 to 86 ps of hold at FF.
+     - high
+     - The repairs after the tree see 80 ps of setup uncertainty at the SRAM clock pins and 35 ps of hold
+       uncertainty in place of 45 (specification, Compact outline, Clock tree). The final layout allows offsets
+       from 22.6 to 100 ps.
+     - ``make compact-clock-report`` (sram_window_basis)
+   * - A2
+     - Sign-off's slew check failed at SS in both modes on a scan_en branch, 10 pins up to 0.361 ns against
+       0.32 ns. An inverter that repair put on the tree at placement drove 21 fF through the band after routing.
+       The flow's timer gives scan_en's tree no slew, because case analysis holds it.
+     - high
+     - The design repairs after the tree and at global routing lift scan_en's case analysis and repair its tree
+       too (specification, Compact outline, Placement and repair).
+     - sign-off's electrical check on the final database (``make signoff``)
+   * - A3
+     - The offsets were 47.3 to 66.2 ps and the register mean 297.0 ps on the first layout, each a few ps inside
+       its limit, and the mean moved with the tree between layouts.
+     - medium
+     - The tree's leaf clusters were sized for the denser band, and the schedule was judged on every layout that
+       went through routing (area record of the 1.5 GHz grade). The final layout has a register mean of 282.3 ps
+       and offsets of 51.5 to 64.9 ps. The mean moved from 282 to 333 ps between trees, so a new placement must
+       be judged again.
+     - ``make compact-clock-report`` (nominal_insertion, sram_offsets)
+   * - A4
+     - The band's rows were 71.7% full, with ten 10 um bins at 85 to 90% around the replica gain rings and the
+       leading-edge engine, where release 1.4 peaked at 75%.
+     - medium
+     - None in the placement. The dense bins route and time: on the final layout the fullest bin is 88%, 8 bins
+       are above 85%, and detailed routing ends with no violation.
+     - the reviewer's density scan on the final DEF, ``make compact-check-routed`` (router_clean), ``make
+       compact-check-slack``
+   * - A5
+     - Four east pins (rpt_data[10], [11], [43] and [56]) landed up to 0.30 um above the band, because the
+       pitch pushes added up along the run.
+     - low
+     - The floorplan moves pins that overrun the band back down, and the floorplan check holds west and east
+       pins inside the band. It failed on the first layout.
+     - ``make compact-check-floorplan`` (pin_order)
+   * - A6
+     - The shorter core dropped a spare column: 24 groups against 26, and 303 registers more than 60 um from the
+       nearest NOR2, AOI22, OAI22, XOR2 or core_clk spare flop (45 in release 1.4), the worst at 78.1 um.
+     - low
+     - 12 spare columns are spread evenly over the core. The final layout has 26 groups (24 with a flop); 199
+       registers lie more than 60 um from such a spare, the worst at 71.4 um.
+     - the reviewer's spare reach scan on the final DEF
+   * - A7
+     - The port registers' mean differs from release 1.4's, which the integration notes give.
+     - low
+     - The integration notes give release 1.5's port register means.
+     - ``make compact-skew-table``, integration notes (Release 1.5)
+   * - A8
+     - The plan's row ends (9.9 um to the core edge, but 7.4 um of rows after the tap halo), its statement that
+       channel wires leave only by the mouths (M5 to M7 also pass over the macros), its drop estimate and the
+       setup file's site count did not match the layout.
+     - low
+     - Corrected in the specification and the setup file.
+     - this review
+   * - A9
+     - Pins against tracks and spacing.
+     - none
+     - 42 west and 109 east pins on M4 and 126 north pins on M5, all on tracks and at least 0.096 um apart.
+     - the reviewer's pin scan, ``make compact-check-floorplan``
+   * - A10
+     - Each channel's demand against its tracks.
+     - none
+     - A 5 um channel keeps 291 to 297 vertical tracks free of straps for 121 to 146 connected pins; the global
+       route overflowed by 4 tracks on the first layout before detailed routing, which ended clean.
+     - the reviewer's channel count, ``make compact-check-routed``
+   * - A11
+     - The capture bank mux and its wire at 666.6 ps at SS.
+     - none
+     - On the first layout the macro to 4:1 register keeps +218.7 ps, the 4:1 to 8:1 register at the root
+       +158.4 ps, and the bank inputs +69.9 ps.
+     - the reviewer's path reads, sign-off's slack check
+   * - A12
+     - The pass-through across the shorter band at exactly 4 cycles.
+     - none
+     - The latency stays four registers. sin_* to the first stage keeps +60.8 ps of setup at SS and the stages
+       +10.6 ps of hold at FF on the first layout.
+     - the reviewer's path reads, the testbench's sample bus checks
+   * - A13
+     - Hold at FF with shorter wires and the 6% share.
+     - none
+     - The final layout has 5,663 hold buffers, 3.79% of the cell area, and +12.4 ps of hold at FF.
+     - ``make compact-hold-share``, ``make compact-check-slack``
+   * - A14
+     - The static drop with 11% more power per unit area.
+     - none
+     - Sign-off read 1.14% on VDD and 1.00% on VSS at 121.86 mW on the first layout. Release 1.4's worst point,
+       a clock buffer at the inner edge of its wider row end, has no counterpart here.
+     - sign-off's ir and power checks on the final database
+
+Not checked by the review: TT timing, flat timing at a top, the macros that one cycle can open at full power in
+the drop, dynamic drop, electromigration, and whether an ECO on the farthest spares would meet timing.
