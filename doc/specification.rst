@@ -397,8 +397,8 @@ the capture banks of sites 0 and 1 and replica bank 0, then the bin banks of
 sites 0 and 1 at the east end; the north row holds sites 2 and 3, replica bank 1
 and their bin banks. The lanes sit in the band under the capture field, so every
 bank lies within about 100 um of the broadcast root at the band's centre. The
-pass-through registers stand in the band at about one third and two thirds of
-its width. Pins are on M4 on the west and east edges and on M5 on the north
+pass-through registers are placed in the band by the placer, which spreads each
+stage over much of its width. Pins are on M4 on the west and east edges and on M5 on the north
 edge. Signals use M1 to M7.
 
 The measured outline, cell counts and utilization are recorded in runs/.
@@ -1425,7 +1425,7 @@ and the 17,556 um2 of macros, over the core) gives:
    * - band height (um)
      - 63.96
      - 55.32
-   * - row ends beside each macro row (um)
+   * - core edge to each macro row's end (um)
      - 18.9
      - 9.9
    * - cell rows (um2)
@@ -1433,7 +1433,7 @@ and the 17,556 um2 of macros, over the core) gives:
      - 16,858
    * - row density at placement
      - 52.3%
-     - 68.0%
+     - 67.9%
 
 The row count is even and puts the north row's M4 pins on tracks, as in every
 release. The die is 11.2% smaller than release 1.4's, 1.3% under the goal.
@@ -1448,9 +1448,10 @@ The channels keep their widths (5.0 um for a 256x32 pair, 7.0 um for a 256x64
 pair). A 256x32 macro has 75 signal pins on M4 at its pin edge, and a 256x64
 macro 139; a 5.0 um channel gives 138 vertical tracks on M3, 104 on M5 and 78
 on M7 for the two macros' wires out of its mouth. The channels carry hard
-blockages and a 4.32 um soft blockage at each mouth, as before. The replica
-banks stay in the rows because the rows leave 9.9 um at each end, above the
-8 um that the floorplan needs there for taps and the west and east spare groups.
+blockages and a 4.32 um soft blockage at each mouth, as before; wires on M5 to
+M7 also leave a channel over the macros. The replica banks stay in the rows,
+which leave 9.9 um at each end of the core, 7.4 um of cell rows beside the tap
+halo.
 
 Pins
 ~~~~
@@ -1458,7 +1459,9 @@ Pins
 Every pin keeps release 1.4's edge, layer, shape and order along its edge. The
 42 west pins (samples in) and the 109 east pins (samples out and reports) keep
 their height within the band, scaled to the new band, on M4 tracks at least
-0.096 um apart, which is their closest pitch in release 1.4. The 126 north pins
+0.096 um apart, which is their closest pitch in release 1.4. Where that pitch
+pushes the top of a run above the band, the run moves back down to the band's
+edge. The 126 north pins
 keep their place across the die, scaled to the new width, on M5 tracks, with
 core_clk in the middle of the north edge. The floorplan script reads the
 pins' order from release 1.4's committed abstract, and the floorplan check
@@ -1469,25 +1472,85 @@ Power grid
 
 The grid keeps release 1.4's straps and pitches (M5 and M6 every 5.4 um, M7
 every 10.8 um, M8 and M9 every 21.6 um), so the new outline has proportionally
-fewer straps. The block draws release 1.4's power on 11% less area, so the
-static drop is expected to rise by about that share, from 1.19% to about 1.4%,
-against the goal of 2.7%.
+fewer straps. The block draws release 1.4's power on 11% less area, but the
+drop does not follow the power density: release 1.4's worst point was a clock
+buffer at the inner edge of its wider row end, and the compact rows have no
+such corner. On the final layout sign-off reads 1.09% on VDD and 1.00% on VSS
+at 121.42 mW, against the goal of 2.7%.
 
-Placement and recovery
-~~~~~~~~~~~~~~~~~~~~~~
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
 
-Placement aims at 72% density. Standard-cell area could be recovered from
-hold buffers (376 um2 in release 1.4), repair and port buffers and upsized cells
-on paths with slack, but the outline above holds release 1.4's cell area at 71%
-of the rows, so no recovery is planned. Release 1.4's spare mix stays, sized to
-what release 1.3's ECO needed (Spare cells of the release).
+Release 1.4's rows are 54.1% full of functional cells at the end, and its fill
+and decap cells take 9,959 um2, about twice the 4,728 um2 that the outline must
+lose. The area therefore comes from the floorplan, as the outline above takes
+it. The cells that repair and the tree add are small against that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (release 1.4, final)
+     - cells
+     - area (um2)
+   * - hold buffers
+     - 4,446
+     - 376.1
+   * - other repair buffers
+     - 4,102
+     - 355.5
+   * - clock tree
+     - 869
+     - 158.4
+   * - spare cells
+     - 372
+     - 43.9
+   * - port buffers
+     - 254
+     - 20.1
+   * - cells upsized by repair, area added
+     - 1,048
+     - 24.2
+
+Taking every one of them out would save 1.7% of the die, so no recovery is
+planned beyond what the denser band gives by itself. Release 1.4's spare mix
+stays, sized to what release 1.3's ECO needed (Spare cells of the release). At
+a pitch of 25 um from the west end the shorter band would hold 11 columns of
+groups instead of 12, so the 12 columns are spread evenly over the core
+(23.6 um apart), which keeps release 1.4's 26 groups, 24 of them with a flop.
+
+The constraints hold scan_en constant in both modes, so the timer gives its
+tree no slew and the repairs after placement leave it alone, while sign-off
+judges the slew at every pin. On the first compact layout an inverter that
+repair had put on the tree at placement drove 21 fF through the band after
+routing, 361 ps of slew at SS against 320. The design repairs after the tree and
+at global routing therefore lift scan_en's case analysis and repair its tree as
+well.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is rebuilt for the new outline with release 1.4's schedule: the
-registers follow the latest SRAM by an ideal offset of 66 ps, with 45 ps of
-hold uncertainty at the SRAM clock pins for the hold repairs. Release 1.4
+The tree is rebuilt for the new outline on release 1.4's schedule: the
+registers follow the latest SRAM by an ideal offset of 66 ps. Release 1.4
 missed the nominal insertion by 6 ps (306.0 ps) and kept 20 ps of SRAM input
-setup only up to an offset of 70.1 ps. The shorter band shortens the trunk, so
-both are judged again on this outline.
+setup only up to an offset of 70.1 ps. Both are judged again here.
+
+* SRAM window. On the first layout the inputs of the two replica banks kept
+  20 ps of setup only up to an offset of 60.7 ps, because the hold repair, which
+  saw 45 ps of hold uncertainty at the SRAM clock pins, padded their enable and
+  address paths with two or three hold buffers each. The repairs after the tree
+  now see 80 ps of setup uncertainty at the SRAM clock pins: the clock's 22 ps,
+  the 20 ps of margin, and the window's 90 ps less an offset of about 52 ps, the
+  smallest that the tree gives. The hold repairs see 35 ps of hold uncertainty
+  there, which keeps the window's 45 ps with hold to spare.
+* Register mean. The mean follows the depth of the tree, which the tree builder
+  sets from the leaf clusters. With release 1.4's clusters of 30 registers the
+  final placement gave 309.6 ps. The band holds about a third more registers per
+  um2, so a leaf buffer reaches more of them, and clusters of 50 end the tree a
+  level shallower below the lane gate and two levels above the SRAM gates: the
+  mean falls to 282.3 ps with every offset inside the window. The builder's
+  levels do not follow the cluster size evenly (40 gave 303.0 ps and 60 gave
+  330.1 ps on the same placement), so the mean is judged again on every layout.
+
+Two further ideas were not needed and not tried: scheduling the port registers
+alone to 300 ps, and SRAM clock gates at branch points of the tree in place of a
+tree level.
