@@ -3,26 +3,163 @@ Wivenhoe-LMU integration
 
 ``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
 hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
-core_clk at 1.5 GHz (666.6 ps) in releases 1.2 to 1.4 and 1.35 GHz (740.7 ps)
+core_clk at 1.5 GHz (666.6 ps) in releases 1.2 to 1.5 and 1.35 GHz (740.7 ps)
 in releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at 2.5 ns, and
 every register lies on one of 16 scan chains. The block is handed to chip
 integration as a routed layout with constraints for two modes (func and
 shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The sections Release 1.4, Release 1.3, 1.5 GHz grade and Release 1.1 give the
-figures of releases 1.4, 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
+The sections Release 1.5, Release 1.4, Release 1.3, 1.5 GHz grade and Release
+1.1 give the figures of releases 1.5, 1.4, 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
 and comes from its final layout, build stamp f1ef89ebc3cc (the hash of the
 flow's inputs, whose shared scripts have changed since, so that the same DEF now
 carries another stamp), and from the closure run that built and checked it
 (runs/closure.rst). Each section keeps the figures taken from the layout's
 reports in one place, at its end, with the report that gives each of them.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL implemented again in a tenth less area, and is
+the block to integrate. Its function, ports, modes, constraints and budgets are
+release 1.4's; its outline, pin positions, cells, wires, clock tree and timing
+models are new (specification, Compact outline). Its views are built by ``make
+handoff`` into build/lmu_1500_compact/handoff/, and its LEF and Liberty are
+committed in views/lmu_1500_compact/. Everything in the section Release 1.4
+holds for release 1.5 except what this section gives.
+
+Outline and pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - die
+     - 305.154 x 154.440 um (47,128 um2)
+     - 287.172 x 145.800 um (41,870 um2)
+   * - core
+     - 300.834 x 150.120 um, 2.16 um margin
+     - 282.852 x 141.480 um, 2.16 um margin
+   * - west pins (sin_*), 42 on M4
+     - y 46.284 to 106.572 um
+     - y 46.140 to 98.316 um
+   * - east pins (sout_*, rpt_*), 109 on M4
+     - y 46.572 to 109.164 um
+     - y 46.380 to 100.524 um
+   * - north pins, 126 on M5
+     - x 11.052 to 294.108 um, core_clk at 152.556 um
+     - x 10.380 to 276.780 um, core_clk in the middle of the edge
+
+Every pin keeps release 1.4's edge, layer, shape (0.024 x 0.084 um) and order
+along its edge, at least 0.096 um from the next. West and east pins keep their
+height within the band between the macro rows, scaled from 63.96 to 55.32 um;
+north pins keep their place across the die, scaled to the narrower die. The
+exact positions are those of the committed LEF. A top placed for release 1.4
+must move the block's pins and its own wires to them.
+
+Power and static drop at SS on the workload, from sign-off's whole run on the
+final database (runs/release_1.5.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - power, workload
+     - 121.97 mW
+     - 121.42 mW
+   * - static drop, VDD
+     - 7.49 mV, 1.19%
+     - 6.90 mV, 1.09%, at a repair buffer at the band's north edge
+   * - static drop, VSS
+     - 5.90 mV, 0.94%
+     - 6.32 mV, 1.00%, at a clock buffer in the band
+
+Clock tree: the core_clk register mean is 282.3 ps at SS, and the port
+registers' mean, which a neighbour's tree must match, is 282.0 ps at SS and
+165.9 ps at FF (doc/skew_table_compact.rst), against release 1.4's 307.0 and
+181.4 ps. hclk's registers arrive at 299.5 ps at SS and 175.7 ps at FF. The SRAMs
+are clocked 51.5 to 64.9 ps ahead of the registers at SS. The Liberty views give
+core_clk's clock tree path 25.0 ps shorter at SS (max_clock_tree_path, rise) and
+27.0 ps shorter on its short side (min_clock_tree_path).
+
+The first entry of each timing table (smallest input slew and load, rise) moves
+by these amounts from release 1.4's views to release 1.5's (``make
+view-changes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - SS (ps)
+     - FF (ps)
+   * - rpt_data, rpt_last
+     - clock-to-output
+     - -42.7 to -9.8
+     - -26.1 to -7.5
+   * - rpt_valid
+     - clock-to-output
+     - -13.8
+     - -10.7
+   * - sout_*
+     - clock-to-output
+     - -59.8 to +23.7
+     - -37.3 to +7.3
+   * - hrdata, hreadyout, hresp
+     - clock-to-output
+     - -36.1 to +8.6
+     - -19.0 to +1.5
+   * - sin_*
+     - setup / hold
+     - -36.6 to +49.6 / -46.0 to +31.0
+     - -8.3 to +26.6 / -23.6 to +2.5
+   * - hwdata, haddr, hsize, hwrite
+     - setup / hold
+     - -158.6 to +207.8 / -76.8 to +18.5
+     - -73.7 to +95.8 / -40.2 to +5.6
+   * - hsel, htrans, hready
+     - setup / hold
+     - +23.7 to +26.9 / -22.0 to -18.9
+     - +11.0 to +14.2 / -11.5 to -8.6
+   * - hresetn, rpt_ready, pps, core_rst_n
+     - setup / hold
+     - -0.4 to +29.5 / -30.0 to -4.4
+     - -9.1 to +14.7 / -15.8 to -8.8
+   * - scan_in
+     - setup / hold
+     - -31.0 to +62.9 / -61.7 to +21.8
+     - -8.8 to +29.5 / -29.6 to +4.2
+
+The first entry of an output's table stands at the pin's own capacitance, which
+moved by up to 3.5 fF on the AHB outputs, so part of their change is the load
+point (up to about 13 ps at SS). A top closed on release 1.4's views must be
+timed again on release 1.5's. The budgets are unchanged.
+
+Scan chains hold the same flops in a new order: chains 0, 2, 5, 7, 10 and 12 of
+831 core_clk flops, the other nine core_clk chains of 832, and the hclk chain
+15 of 1,076. A tester program needs the new netlist's order and responses.
+
+Spare cells, none used: 24 groups in 12 columns spread over the band (23.6 um
+apart) in two rows, with release 1.4's mix and a flop each (core_clk, or hclk in
+the four groups nearest the host registers), and two groups beside the west and
+east ports without a flop: 322 gates, 26 tie cells and 24 flops.
+
+Figures of release 1.5, from the whole sign-off run with ``--record`` on the
+final database (build stamp 772894caa9de) and the project's reports on it:
+setup +14.1 ps at SS, hold +12.2 ps at FF in both modes, 79,768 functional cells
+of 11,894 um2 (area breakdown), 5,663 hold buffers (3.79% of the cell area) and
+SLVT 1.3% of the cells.
+
 Release 1.4
 -----------
 
 Release 1.4 is the 1.5 GHz grade re-implemented from the RTL for power, with
-release 1.3's function, and is the block to integrate. Its outline, pins and
+release 1.3's function, and was the block to integrate before release 1.5. Its outline, pins and
 pin order are release 1.3's, so the top keeps its floorplan; its cells, wires,
 clock tree and timing models are new (specification, Low-power
 implementation). Its views are built by ``make handoff`` into

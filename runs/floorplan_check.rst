@@ -22,6 +22,24 @@ in the halo of the macro beside it. The damaged DEF is not kept in the repositor
 An earlier form of the keep-out check also failed on the good layout, because it matched the blockages of the
 north and south channels, which share their x range, to both rows. It now matches them by height as well.
 
+Pin order of the compact outline
+--------------------------------
+
+Release 1.5's floorplan takes release 1.4's pins to new positions, and the check's pin_order item compares each
+edge's order and each pin's layer with release 1.4's abstract, and holds west and east pins inside the band. It
+was run on a copy of the compact placement with the positions of sin_data[0] and sin_data[1] swapped::
+
+    FAIL pin_order              west edge: sin_data[1] where the abstract has sin_data[0] (pin 9)
+
+The check exited with 1, and every other item passed. The damaged DEF is not kept in the repository.
+The band limit failed on the first compact placement itself, whose top four report pins had been pushed above
+the band before the floorplan moved such runs back down::
+
+    FAIL pin_order              rpt_data[10] at y 100.572 um, outside the band 45.24 to 100.56 um; rpt_data[11] at
+                                y 100.764 um, outside the band 45.24 to 100.56 um; ...
+
+On the final compact placement every item passes (42 west, 109 east and 126 north pins).
+
 Not checked
 -----------
 

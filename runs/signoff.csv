@@ -31,6 +31,22 @@ lmu_1500,setup_slack_ns,0.025091
 lmu_1500,synth_cells,69014
 lmu_1500,timed_endpoints,58496
 lmu_1500,wire_length_um,544015
+lmu_1500_compact,bench_correlation_cycles,3101
+lmu_1500_compact,bench_lanes,29
+lmu_1500_compact,cell_area_um2,11937.5
+lmu_1500_compact,core_area_um2,40017.9
+lmu_1500_compact,correlation_cycles_at_24_lanes,3747.04
+lmu_1500_compact,die_area_um2,41869.7
+lmu_1500_compact,excepted_endpoints,1933
+lmu_1500_compact,exceptions,13
+lmu_1500_compact,hold_slack_ns,0.01216
+lmu_1500_compact,max_delays_ns,2.4332
+lmu_1500_compact,period_ns,0.6666
+lmu_1500_compact,power_mw,121.416
+lmu_1500_compact,setup_slack_ns,0.014095
+lmu_1500_compact,synth_cells,69708
+lmu_1500_compact,timed_endpoints,58588
+lmu_1500_compact,wire_length_um,531309
 lmu_1500_lp,bench_correlation_cycles,3101
 lmu_1500_lp,bench_lanes,29
 lmu_1500_lp,cell_area_um2,11949.5
