@@ -49,6 +49,7 @@ area_1500.rst          first, ECO       +18.6      0           +8.3      none   
 area_1500.rst          77% trial, ECO   +6.4       0           +8.2      none        0      11,876
 area_1500.rst          final, ECO       +14.9      0           +12.4     none        0      11,894
 release_1.5.rst        whole sign-off   +14.1      0           +12.2     none        0      11,938
+release_1.5.rst        whole sign-off   +14.1      0           +12.2     none        0      11,938
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -74,10 +75,11 @@ the working copy (SIGNOFF OPEN on the power run's name), and the release run of 
 release 1.4.1 on the same database: the whole sign-off run with ``--record`` in the working copy, once the locked
 limits named the workload as the testbench does, SIGNOFF PASS at 121.97 mW and 1.19% of static drop
 (runs/power_1500.rst, Sign-off's figures), and the release run of commit e875b81 from a fresh clone, SIGNOFF PASS
-under the release bars (runs/release_1.4.1.rst). The last four rows are release 1.5, the compact outline
+under the release bars (runs/release_1.4.1.rst). The last five rows are release 1.5, the compact outline
 (runs/area_1500.rst): the first compact layout after its ECO stage, the 77% trial outline, the final database in
-the flow's reading, and the whole sign-off run with ``--record`` in the working copy, SIGNOFF PASS at 41,870 um2,
-121.42 mW and 1.09% of static drop (runs/release_1.5.rst).
+the flow's reading, the whole sign-off run with ``--record`` in the working copy, SIGNOFF PASS at 41,870 um2,
+121.42 mW and 1.09% of static drop, and the release run of commit acdb018 from a fresh clone, SIGNOFF PASS under
+the release bars (runs/release_1.5.rst).
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.

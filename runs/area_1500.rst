@@ -188,10 +188,13 @@ slack is at SS with ideal clocks, from the placement stage's report.
 
 The 74% and 77% outlines were run to see how much room the band has. They place without overflow, but at 77%
 the routed setup fell to +6.4 ps, against +15.6 ps at 71.25% with the same settings (the layout that first took
-the SRAM setup uncertainty, below), so the plan's outline keeps its margin for repair and the tree. Placement density of the first compact layout and of the 77% trial (red is
-full):
+the SRAM setup uncertainty, below), so the plan's outline keeps its margin for repair and the tree. Placement
+density of the first compact layout (red is full), then of the 74% and 77% trials:
 
 .. image:: ../doc/images/area_first_density.png
+   :width: 600
+
+.. image:: ../doc/images/area_74_density.png
    :width: 600
 
 .. image:: ../doc/images/area_77_density.png
