@@ -662,11 +662,16 @@ database (build stamp 772894caa9de).
      - The final layout has 5,663 hold buffers, 3.79% of the cell area, and +12.4 ps of hold at FF.
      - ``make compact-hold-share``, ``make compact-check-slack``
    * - A14
-     - The static drop with 11% more power per unit area.
+     - The static drop with 11% more power per unit area, and with capture banks clocked in every cycle while the
+       correlator reads them (P5).
      - none
      - Sign-off read 1.14% on VDD and 1.00% on VSS at 121.86 mW on the first layout. Release 1.4's worst point,
-       a clock buffer at the inner edge of its wider row end, has no counterpart here.
-     - sign-off's ir and power checks on the final database
+       a clock buffer at the inner edge of its wider row end, has no counterpart here. On the final DEF a second
+       reviewer's grid run, whose averaged figures equal sign-off's (1.09% and 1.00%), gave capture banks at
+       release 1.3's ungated power (5.67 mW each): one bank (what one read clocks) 1.92% on VDD, three banks (the
+       most that one cycle can open) 2.34%, and the worst of 20 sets of four 2.41% on VDD and 2.26% on VSS, at
+       capture bank 29 in the north row.
+     - sign-off's ir and power checks on the final database; the reviewer's grid run of the bank-read cases
 
-Not checked by the review: TT timing, flat timing at a top, the macros that one cycle can open at full power in
-the drop, dynamic drop, electromigration, and whether an ECO on the farthest spares would meet timing.
+Not checked by the review: TT timing, flat timing at a top, ungated bin and replica banks in the drop, dynamic
+drop, electromigration, and whether an ECO on the farthest spares would meet timing.

@@ -79,6 +79,14 @@ final database (runs/release_1.5.rst):
      - 5.90 mV, 0.94%
      - 6.32 mV, 1.00%, at a clock buffer in the band
 
+The drop is static, with each macro at its power averaged over the workload. A
+capture bank that the correlator reads is clocked for 256 cycles in a row. On
+release 1.5's final layout a grid run of the design review with capture banks
+at release 1.3's ungated power read 1.92% on VDD for one bank, 2.34% for three
+(the most that one cycle can open) and 2.41% on VDD and 2.26% on VSS for the
+worst four, at capture bank 29 in the north row (design review, Compact
+outline, A14).
+
 Clock tree: the core_clk register mean is 282.3 ps at SS, and the port
 registers' mean, which a neighbour's tree must match, is 282.0 ps at SS and
 165.9 ps at FF (doc/skew_table_compact.rst), against release 1.4's 307.0 and

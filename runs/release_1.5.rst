@@ -151,5 +151,8 @@ none failed, in 16 minutes: the function of releases 1.0 to 1.3, release 1.4's f
 and release 1.5's copy check, function with the mutants (28 of 30, survivors 6 and 19), flow through the ECO stage,
 routed checks, early run, proof, hand-off and rebuilt views.
 
-Not run: the case of a capture bank clocked for 256 cycles in a row (design review, P5), dynamic drop and glitch
-power, TT timing, and a second placement seed of the final floorplan.
+The case of capture banks clocked for 256 cycles in a row was run on the final DEF by the design review's own
+grid run, not by sign-off: 2.41% on VDD at worst, for four banks at ungated power (design review, A14).
+
+Not run: dynamic drop and glitch power, ungated bin and replica banks, TT timing, and a second placement seed of the
+final floorplan.
