@@ -1554,3 +1554,240 @@ setup only up to an offset of 70.1 ps. Both are judged again here.
 Two further ideas were not needed and not tried: scheduling the port registers
 alone to 300 ps, and SRAM clock gates at branch points of the tree in place of a
 tree level.
+
+Wide capture banks
+------------------
+
+Release 1.6 (lmu_1500_wide) builds each capture buffer from the 256x64 macro
+that the bin buffers use, so that a site of a buffer takes two macros in place
+of four. The block then has 26 macros: 16 capture banks (fakeram_256x64), 2
+replica banks (fakeram7_256x32) and 8 bin banks (fakeram_256x64). The function
+at every port and register of the interface specification is release 1.5's,
+with 29 lanes, the same throughput and the same fixed latencies. The outline
+and every pin are release 1.5's, so the block drops into its place at the top.
+The sources are release 1.5's (release 1.4's patched copy) with the wide patch
+on top, which changes the capture unit and its bank wrappers only. The sign-off
+configuration is signoff/lmu_1500_wide.toml.
+
+Bank map
+~~~~~~~~
+
+A capture word holds two consecutive samples of one site. Sample n of site i in
+buffer s goes to bank n / 512 of that site and buffer, word (n mod 512) / 2,
+in the low half (bits 31 to 0) for even n and in the high half (bits 63 to 32)
+for odd n. Capture bank k is slot s = k / 8, site i = (k / 2) mod 4 and part
+p = k mod 2. The bank address is bits 8 to 1 of the sample index, the part is
+bit 9 and the half is bit 0.
+
+Pairing
+~~~~~~~
+
+The macro has no write mask, so a word is written once, when its odd sample is
+taken. Each slot holds one 32-bit holding register per site. The two slots can
+capture one channel from different start times, so one bus sample can be even
+in one buffer and odd in the other, and the register cannot be shared between
+slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in slot s, site i
+     - holding register
+     - bank write
+   * - even sample taken
+     - loads the sample
+     - none
+   * - odd sample taken
+     - holds
+     - in the next cycle, the high half from the sample register and the low
+       half from the holding register
+   * - capture begins
+     - holds, count to 0
+     - none
+   * - deadline or load abort with an even count
+     - holds
+     - none
+   * - deadline or load abort with an odd count
+     - the last sample stays unwritten
+     - none
+   * - core reset
+     - holds
+     - none, the pending write is cleared
+
+The holding register of a bank drives the bank's low write data directly, with
+no multiplexer. The next even sample of the same site can load it in the cycle
+in which the word is written at the earliest, so the bank takes the old value
+at that edge.
+
+An odd count at the end of a capture leaves its last sample unwritten, and the
+last word of that site keeps what it held before. Such a site has fewer than
+1,024 samples, so it is missing. The job control passes a missing site to the
+correlator as skipped and to the leading-edge engine as missing, so neither
+reads its banks, as in release 1.5. A site that completes holds 1,024 samples,
+an even count, and every one of its 512 words is written. A core reset in
+mid-pair stops the capture as in release 1.5, the held sample is dropped, and
+a load in the cycle of a take aborts the job with every site missing. When a
+load and a deadline fall in one cycle the deadline wins as before, and the
+sample of that cycle is not taken.
+
+Test mode
+~~~~~~~~~
+
+While test_mode is 1 the wrapper holds the macro enable off as before, so no
+bank is written or read and the earlier contents stay. One case differs from
+release 1.5: a pair whose two samples are taken on either side of a change of
+test_mode. The word is written whole when the odd sample is taken with
+test_mode 0, and not at all when it is taken with test_mode 1, where release
+1.5 wrote the one sample taken with test_mode 0. A job whose capture spans a
+change of test_mode therefore differs from release 1.5 in at most one sample
+per site and change. The interface specification allows test_mode to change
+only between bus transfers with every clock low. A capture across such a
+change is not a use that the interface names, and the difference is listed in
+the integration notes.
+
+Read side
+~~~~~~~~~
+
+The correlator reads one sample a cycle from a site, at an index that steps by
+one within a lag group. The capture unit keeps the tag of the word that the
+previous cycle's request addressed (slot, site and bits 9 to 1 of the index) and
+reads a macro only when the request leaves that word: at each odd-to-even
+step, and at every group start, group wrap, site change and search offset
+that puts the request in another word. Within a group of 620 steps a bank is
+read 310 or 311 times instead of 620. The tag is valid only when the previous
+cycle held a request made with test_mode 0, so a word read before a pause, a
+core reset or test mode is never reused.
+
+The read latency stays release 1.5's three cycles, and the correlator does not
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - release 1.5
+     - release 1.6
+   * - request (the correlator's registers)
+     - bank enable from slot, site and index bits 9 to 8
+     - bank enable from slot, site and index bit 9, off on a tag hit
+   * - 1
+     - macro read data
+     - macro read data
+   * - 2
+     - group register from a 4:1 mux of the site's banks, zero in every
+       group not read
+     - group register from a 2:1 mux of the site's banks and the half, or from
+       the group's word register on a hit, zero in every group not read
+   * - 3
+     - read data register, an OR of the 8 groups
+     - read data register, an OR of the 8 groups
+
+Each group holds a 32-bit word register beside its 32-bit group register. A
+macro read loads the requested half into the group register and the other half
+into the word register. A hit on the other half swaps the two, and a hit on the
+same half keeps the group register. A hit needs a request in the cycle before
+to the same word, so the group register still holds that request's half. No
+read uses a bank's output outside the cycle after its own read, as in release
+1.5, so either macro model gives the same function.
+
+The tag compare adds a 12-bit equality ahead of the bank enable. The worst
+SRAM enable kept +70.5 ps of setup at SS on release 1.4's trial layouts (SRAM
+clock gates), and the compare costs about three gate delays, run in parallel
+with the slot, site and part decode.
+
+Clock gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 26 macros keeps its wrapper's clock gate. Release 1.5's power
+breakdown (sign-off run of release 1.5, by ``scripts/power_breakdown.py``) gives
+the estimate against the goal of 112.0 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.5 (mW)
+     - release 1.6, estimate (mW)
+   * - fixed power of the capture banks
+     - 48.0 (32 x 1.5)
+     - 40.0 (16 x 2.5)
+   * - capture macro leakage
+     - 4.13
+     - 2.06
+   * - capture macro clock pins (1.345 pJ an edge)
+     - 5.10
+     - 2.6, writes and reads halved
+   * - added registers (256 holding, 256 word) and their clock
+     - 0
+     - 0.7
+   * - every other part
+     - 64.2
+     - 64.2
+   * - total
+     - 121.42
+     - 109.6
+
+Floorplan
+~~~~~~~~~
+
+The outline is release 1.5's, 287.172 x 145.80 um with a core of 282.852 x
+141.48 um (524 rows), and every pin keeps release 1.5's shape and position,
+copied from its abstract. The macro area does not change (a 256x64 macro is
+twice as wide as a 256x32 one), so the band keeps its height.
+
+Each row holds 13 macros: the four capture groups of two sites (a group is a
+slot's two banks of a site), the replica bank and four bin banks. The two banks
+of a group face each other across one 7.0 um channel, with the 2:1 mux and the
+group registers at its mouth. The pairs keep release 1.5's orientation, pins
+toward the channel and backs abutted, sites 0 and 1 in the south row and 2 and
+3 in the north. The replica bank and the bin banks stay where release 1.5 put
+them, at the east end under the AHB-Lite pins and the host.
+
+Release 1.5's row of 21 macros was 263.0 um long. Thirteen macros with six
+channels take 251.0 um, which frees 12.0 um per row. It goes into two gaps
+between capture groups, kept free of cells like the channels, so that pins of
+the north edge reach the band between macros as well as over them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - north row
+     - north pins above
+   * - 12.06 to 92.94
+     - site 2 of slots 0 and 1 (two groups), channels at 28.8 and 69.2
+     - scan chains 1 and 3
+   * - 92.94 to 96.94
+     - gap of 4.0 um
+     - none
+   * - 96.94 to 137.38
+     - site 3 of slot 0, channel at 113.7
+     - scan chain 6
+   * - 137.38 to 145.38
+     - gap of 8.0 um
+     - core_clk at 143.6
+   * - 145.38 to 185.82
+     - site 3 of slot 1, channel at 162.1
+     - core_rst_n, pps, scan_clk, test_mode, scan_en at 161.7 to 162.4
+   * - 185.82 to 275.06
+     - replica bank, channel at 194.2, bin banks, channel at 234.6
+     - hclk at 197.9 and the AHB-Lite group over the bin banks, as in
+       release 1.5
+
+The south row takes the same x positions. The macros block M1 to M4 only, so
+the other north pins reach the band on M5 and M7 over the macros as in release
+1.5. The broadcast root is the read data register, which the placer puts near
+the middle of the band. Its farthest group register, at a row end, is about
+135 um away, against release 1.5's 131 um.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.5's straps and pitches, and the macro grid covers the
+26 macros. The drop is judged on the final layout, together with the bank-read
+case of the compact review (A14) with a capture bank at 2.5 mW.
+
+The clock schedule stays release 1.5's: the registers follow the latest SRAM
+by an ideal offset of 66 ps, with the SRAM setup and hold uncertainty of the
+repairs and leaf clusters of 50. There are 26 SRAM clock pins instead of 42, so
+the register mean and each SRAM offset are judged again on the final layout.
