@@ -675,3 +675,93 @@ database (build stamp 772894caa9de).
 
 Not checked by the review: TT timing, flat timing at a top, ungated bin and replica banks in the drop, dynamic
 drop, electromigration, and whether an ECO on the farthest spares would meet timing.
+
+Wide capture banks
+------------------
+
+The plan of release 1.6 (specification, Wide capture banks) was reviewed before the RTL patch by a reviewer who had
+no part in it, against the requirements, the interface specification and release 1.5's RTL, testbench and final
+database. The reviewer traced each case cycle by cycle through release 1.5's capture unit, correlator and job
+control, ran the reference model on a copy of the test_mode case, read the timer on release 1.5's final netlist at
+SS, and scanned the abstract's north pins. No RTL of the derivative existed during the review. The fixes went into
+the plan and the flow afterwards, and the last column names the check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan called a capture across a change of test_mode a use that the interface does not name, but the
+       interface's Test mode section names it, and the locked test_mode case runs it: samples 0 to 1,022 of each
+       site are captured with test_mode 1 and sample 1,023 with test_mode 0. Release 1.5 writes sample 1,023 alone,
+       release 1.6 the whole last word, so sample 1,022 reaches the bank. The reports of that case stay equal
+       (reference model), so the locked testbench passes on the case's data. The opposite change, between an even
+       and an odd sample, drops an even sample taken with test_mode 0.
+     - medium
+     - The difference is kept, because matching release 1.5 would need a read before the write of a split pair
+       and, for a rise of test_mode, a write in test mode. The specification (Wide capture banks, Test mode) and
+       the interface specification (Test mode) state the rule, one sample of a site for each change at most, and
+       the integration notes list it.
+     - the capture compare test, whose captures across a change of test_mode are checked against the rule; the
+       locked testbench's test_mode run
+   * - D2
+     - The bank enable path was judged on release 1.4's trial figure (+70.5 ps). On release 1.5's final database
+       the capture clock gate enable kept +77.4 ps at SS through seven stages, and the 12-bit tag compare lies in
+       series with the decode, adding two or three stages.
+     - medium
+     - The plan gives release 1.5's figure and reads the enables on every layout, with a flag registered in the
+       correlator as the fallback.
+     - the enable slacks on each routed layout, sign-off's slack check at SS
+   * - D3
+     - The bank-read drop case was set at the fixed power of a 256x64 bank (2.5 mW). Clocked in every cycle such a
+       bank draws 6.66 mW, against 5.67 mW for release 1.5's banks, and scaling release 1.5's worst four banks
+       (2.41%) gives about 2.64% against the goal of 2.7%.
+     - medium
+     - The case is run at 6.66 mW a bank on the final layout: one bank, three (the most that one cycle opens) and
+       the worst set of four.
+     - the reviewer's grid run of the bank-read cases, sign-off's ir check
+   * - D4
+     - The plan's table of north pins did not match the abstract: chains 1 to 4 stand over the first two groups,
+       and only core_clk stood in a gap.
+     - low
+     - The gaps were tried and dropped (specification, Wide capture banks, Floorplan), and the row is centred.
+     - the floorplan record of the release
+   * - D5
+     - No hold estimate for the holding registers, which drive the macros' write data with no register between.
+     - low
+     - The plan states the margin and leaves the padding to the hold repair, within the 6% share.
+     - ``make wide-hold-share``, hold at FF on the SRAM inputs in ``make wide-clock-report``
+   * - D6
+     - The plan left out the scan chains and the spare cells with 512 more registers.
+     - low
+     - The plan gives the chains and the spare columns.
+     - ``make wide-scan-shift``, ``make wide-check-floorplan`` (scan_chains)
+   * - D7
+     - A bank count of reads that was the site's two banks together, an estimate that left out the added
+       registers' clock, and two derivations of the power goal.
+     - low
+     - Reworded. The estimate is 109.9 mW, and the plan notes how it differs from the locked goal's derivation.
+     - sign-off's power check
+   * - D8
+     - After scan shift the tag's valid bit holds chain data, so a first request could hit a stale word.
+     - low
+     - The plan states that a correlation across scan shift is not defined, as every register of the sequencer
+       holds chain data as well, and that the core reset after scan test clears the tag.
+     - the four-state run
+   * - D9
+     - Pairing at an odd start, an odd count, a deadline, a load or a core reset in mid-pair, two slots on one
+       channel at different parities, one site in consecutive cycles and the 1,024th sample; reads at odd group
+       bases, group wraps, site changes, every offset and after a pause, a reset or test mode.
+     - none
+     - Every case held on the plan. The first sample of a capture is always even, a capture that ends with an odd
+       count leaves a missing site that neither the correlator nor the engine reads, and a hit needs a request to
+       the same word in the cycle before.
+     - the capture compare test
+
+Not checked by the review: the derivative's RTL and layout, hold at FF by the timer, dynamic drop, and the timing of
+the 64-bit 2:1 read mux.

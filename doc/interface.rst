@@ -596,6 +596,14 @@ contents of its banks in place, and the correlator reads those once test_mode is
 is 1 depends on data that is not defined. Only its job id, its load, late and
 missing flags and the fields that these flags set to 0 are defined then.
 
+From release 1.6 a capture bank word holds two consecutive samples of a site and
+is written once, with its odd sample. A pair whose two samples fall on either
+side of a change of test_mode is therefore written whole when its odd sample is
+taken with test_mode 0, and not at all otherwise, where earlier releases wrote
+the one sample taken with test_mode 0. A capture that spans a change of
+test_mode differs from earlier releases in one sample of a site at most for
+each change.
+
 test_mode may change only between bus transfers and while core_clk, hclk and
 scan_clk are all low, so that neither clock mux passes a short pulse. The logic
 keeps its state across the change and needs no reset.

@@ -1634,16 +1634,25 @@ Test mode
 ~~~~~~~~~
 
 While test_mode is 1 the wrapper holds the macro enable off as before, so no
-bank is written or read and the earlier contents stay. One case differs from
-release 1.5: a pair whose two samples are taken on either side of a change of
-test_mode. The word is written whole when the odd sample is taken with
-test_mode 0, and not at all when it is taken with test_mode 1, where release
-1.5 wrote the one sample taken with test_mode 0. A job whose capture spans a
-change of test_mode therefore differs from release 1.5 in at most one sample
-per site and change. The interface specification allows test_mode to change
-only between bus transfers with every clock low. A capture across such a
-change is not a use that the interface names, and the difference is listed in
-the integration notes.
+bank is written or read and the earlier contents stay. The interface
+specification lets test_mode change while a job captures (Test mode), and one
+case then differs from release 1.5: a pair whose two samples are taken on
+either side of the change. The word is written whole when the odd sample is
+taken with test_mode 0, and not at all when it is taken with test_mode 1. Release
+1.5 wrote the one sample of the pair that was taken with test_mode 0. A job
+whose capture spans a change of test_mode therefore differs from release 1.5 in
+one sample of a site at most for each change, the even sample of the pair that
+straddles it. The locked test_mode case falls to test_mode 0 before the last
+sample of each site (sample 1,023), so sample 1,022 of the test-mode capture
+reaches the bank, and its reports are the same as release 1.5's. Matching
+release 1.5 exactly would take a read before the write of such a pair, and for a
+rise of test_mode a write that test mode forbids, so the difference is kept and
+stated in the interface specification and the integration notes.
+
+After scan shift every register holds chain data, the tag and its valid bit
+among them, as the correlator's sequencer does in release 1.5. A correlation
+that runs across scan shift is not defined, and the core reset that follows
+scan test clears the tag.
 
 Read side
 ~~~~~~~~~
@@ -1653,8 +1662,8 @@ one within a lag group. The capture unit keeps the tag of the word that the
 previous cycle's request addressed (slot, site and bits 9 to 1 of the index) and
 reads a macro only when the request leaves that word: at each odd-to-even
 step, and at every group start, group wrap, site change and search offset
-that puts the request in another word. Within a group of 620 steps a bank is
-read 310 or 311 times instead of 620. The tag is valid only when the previous
+that puts the request in another word. A group of 620 steps reads the site's two
+banks 310 or 311 times in all, instead of 620. The tag is valid only when the previous
 cycle held a request made with test_mode 0, so a word read before a pause, a
 core reset or test mode is never reused.
 
@@ -1690,10 +1699,13 @@ to the same word, so the group register still holds that request's half. No
 read uses a bank's output outside the cycle after its own read, as in release
 1.5, so either macro model gives the same function.
 
-The tag compare adds a 12-bit equality ahead of the bank enable. The worst
-SRAM enable kept +70.5 ps of setup at SS on release 1.4's trial layouts (SRAM
-clock gates), and the compare costs about three gate delays, run in parallel
-with the slot, site and part decode.
+The tag compare adds a 12-bit equality ahead of the bank enable, in series with
+the slot, site and part decode. On release 1.5's final database the worst
+capture clock gate enable kept +77.4 ps of setup at SS through seven stages,
+and the compare costs two or three more. The enable paths are therefore read on
+every layout of the release (Layout of the release below). Should they fail,
+the correlator can register a flag for a request in the same word as the one
+before, which takes the compare off the path.
 
 Clock gates and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1717,15 +1729,20 @@ the estimate against the goal of 112.0 mW:
    * - capture macro clock pins (1.345 pJ an edge)
      - 5.10
      - 2.6, writes and reads halved
-   * - added registers (256 holding, 256 word) and their clock
+   * - added registers (256 holding, 256 word), their clock and the tag
      - 0
-     - 0.7
+     - 1.0
    * - every other part
      - 64.2
      - 64.2
    * - total
      - 121.42
-     - 109.6
+     - 109.9
+
+The locked goal of 112.0 mW takes release 1.5's figure less the fixed power of
+16 fewer macros and 1.4 mW for the halved accesses. This estimate also counts the
+leakage of the 16 macros that go (2.06 mW) and halves the clock pin energy of the
+capture banks, so it leaves about 2 mW to the goal.
 
 Floorplan
 ~~~~~~~~~
@@ -1733,59 +1750,47 @@ Floorplan
 The outline is release 1.5's, 287.172 x 145.80 um with a core of 282.852 x
 141.48 um (524 rows), and every pin keeps release 1.5's shape and position,
 copied from its abstract. The macro area does not change (a 256x64 macro is
-twice as wide as a 256x32 one), so the band keeps its height.
+twice as wide as a 256x32 one), so the band keeps its height of 55.32 um.
 
 Each row holds 13 macros: the four capture groups of two sites (a group is a
 slot's two banks of a site), the replica bank and four bin banks. The two banks
 of a group face each other across one 7.0 um channel, with the 2:1 mux and the
 group registers at its mouth. The pairs keep release 1.5's orientation, pins
 toward the channel and backs abutted, sites 0 and 1 in the south row and 2 and
-3 in the north. The replica bank and the bin banks stay where release 1.5 put
-them, at the east end under the AHB-Lite pins and the host.
+3 in the north, and the bin banks at the east end under the AHB-Lite pins and
+the host.
 
 Release 1.5's row of 21 macros was 263.0 um long. Thirteen macros with six
-channels take 251.0 um, which frees 12.0 um per row. It goes into two gaps
-between capture groups, kept free of cells like the channels, so that pins of
-the north edge reach the band between macros as well as over them:
+channels take 251.0 um, which frees 12.0 um per row. The row is centred, so each
+row end grows from 9.9 to 15.9 um and the rows gain about 1,000 um2 for cells.
+Two gaps between capture groups, under the north pins at 92.9 um and under
+core_clk, were tried instead. They cost 4.1 points of row density at placement
+(70.4% against 66.3%) and gave no placed slack, because the macros block M1 to
+M4 only and the north pins reach the band on M5 over them, as in release 1.5.
+With the centred row the channel of site 3 in slot 1 lies under pps, scan_clk,
+test_mode and scan_en, and every other north pin crosses a macro.
 
-.. list-table::
-   :header-rows: 1
+The holding and word registers are placed at the channel mouths, and the 12
+spare columns stay spread over the core as in release 1.5. The scan chains take
+the 512 added registers: 16 chains of 866 to 1,076 flops on the first placement
+(the 15 core_clk chains and the hclk chain).
 
-   * - x (um)
-     - north row
-     - north pins above
-   * - 12.06 to 92.94
-     - site 2 of slots 0 and 1 (two groups), channels at 28.8 and 69.2
-     - scan chains 1 and 3
-   * - 92.94 to 96.94
-     - gap of 4.0 um
-     - none
-   * - 96.94 to 137.38
-     - site 3 of slot 0, channel at 113.7
-     - scan chain 6
-   * - 137.38 to 145.38
-     - gap of 8.0 um
-     - core_clk at 143.6
-   * - 145.38 to 185.82
-     - site 3 of slot 1, channel at 162.1
-     - core_rst_n, pps, scan_clk, test_mode, scan_en at 161.7 to 162.4
-   * - 185.82 to 275.06
-     - replica bank, channel at 194.2, bin banks, channel at 234.6
-     - hclk at 197.9 and the AHB-Lite group over the bin banks, as in
-       release 1.5
-
-The south row takes the same x positions. The macros block M1 to M4 only, so
-the other north pins reach the band on M5 and M7 over the macros as in release
-1.5. The broadcast root is the read data register, which the placer puts near
-the middle of the band. Its farthest group register, at a row end, is about
-135 um away, against release 1.5's 131 um.
+The holding register drives the macro's low write data with no register between,
+where release 1.5's shared write data register fed every capture bank through a
+buffer tree. The hold margin of these paths rests on the SRAM offset of about
+60 ps against the 35 ps of hold uncertainty that the repairs see at the SRAM
+clock pins, and the hold repair pads them where needed, within the 6% share of
+hold buffers.
 
 Power grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid keeps release 1.5's straps and pitches, and the macro grid covers the
 26 macros. The drop is judged on the final layout, together with the bank-read
-case of the compact review (A14) with a capture bank at 2.5 mW.
+case of the compact review (A14). A 256x64 capture bank clocked in every cycle
+draws 6.66 mW (2.5 mW fixed, 4.04 mW on the clock pin and 0.13 mW of
+leakage), against 5.67 mW for a 256x32 bank. One cycle opens three capture
+banks at most (two writes and one read).
 
 The clock schedule stays release 1.5's: the registers follow the latest SRAM
 by an ideal offset of 66 ps, with the SRAM setup and hold uncertainty of the
