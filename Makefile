@@ -156,6 +156,10 @@ endif
 # the whole sign-off run and the project's own scripts on the same database (SIGNOFF_FLAGS: --record, --release)
 SIGNOFF_FLAGS ?=
 signoff:
+	scripts/signoff.sh lmu_1500_wide $(SIGNOFF_FLAGS)
+
+# release 1.5's whole sign-off on the compact database
+signoff-release-1.5:
 	scripts/signoff.sh lmu_1500_compact $(SIGNOFF_FLAGS)
 
 # release 1.4.1's whole sign-off on the low-power database
@@ -193,8 +197,8 @@ area-breakdown: $(FINAL)/$(TOP).gds scripts/area_breakdown.tcl
 	test $$status -eq 0 && ! grep -q '^FAIL' $(BUILD)/reports/area_breakdown.txt
 
 # first-entry changes of the committed timing models between two releases (integration notes)
-OLD_VIEWS ?= views/lmu_1500_lp
-NEW_VIEWS ?= views/lmu_1500_compact
+OLD_VIEWS ?= views/lmu_1500_compact
+NEW_VIEWS ?= views/lmu_1500_wide
 view-changes: scripts/view_changes.py
 	python3 scripts/view_changes.py $(OLD_VIEWS)/$(TOP)_ss.lib $(OLD_VIEWS)/$(TOP)_ff.lib \
 		$(NEW_VIEWS)/$(TOP)_ss.lib $(NEW_VIEWS)/$(TOP)_ff.lib --old-name $(notdir $(OLD_VIEWS)) --new-name $(notdir $(NEW_VIEWS))
@@ -250,7 +254,7 @@ check-routed: $(BUILD)/eco.odb scripts/check_routed.tcl
 ci:
 	scripts/ci.sh
 
-.PHONY: area-breakdown view-changes gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 ci hold-share clock-report skew-table check-slack check-routed
+.PHONY: area-breakdown view-changes gds signoff signoff-release-1.4.1 signoff-release-1.3 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.5 ci hold-share clock-report skew-table check-slack check-routed
 
 include tools/checks.mk
 include handoff.mk
@@ -262,3 +266,4 @@ include status/status.mk
 include lp/lp.mk
 include tools/lp.mk
 include compact/compact.mk
+include wide/wide.mk

@@ -36,13 +36,13 @@ compact-abstracts: compact
 compact-views: compact
 	$(compact_make) VIEW_DIR=views/lmu_1500_compact views-database
 
-# hand-off of release 1.5, the product
+# hand-off of release 1.5, the compact outline before the wide capture banks of release 1.6
 ifeq ($(BUILD),build/$(TOP))
-handoff: compact-handoff-database
-views: compact-views
+handoff-release-1.5: compact-handoff-database
+views-release-1.5: compact-views
 endif
 
-.PHONY: handoff views
+.PHONY: handoff-release-1.5 views-release-1.5
 
 # release 1.0's targets on the compact database: make compact-check-routed, compact-check-slack,
 # compact-clock-report, compact-skew-table, compact-hold-share, compact-check-floorplan, compact-early,

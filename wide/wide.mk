@@ -1,0 +1,95 @@
+# Release 1.6: release 1.5's function, outline and pins with the capture buffers in 256x64 macros (lmu_1500_wide)
+# The sources are release 1.5's (release 1.4's patched copy) with the capture patch on top. The layout is built from
+# synthesis to GDS by the stage rules of release 1.0, with the grade's constraints and the flow settings of
+# flow/lmu_1500_wide.
+WIDE := build/lmu_1500_wide
+WIDE_SOURCE := $(WIDE)/src
+WIDE_DESIGN := wide/design.json
+WIDE_PATCH := wide/capture.patch
+WIDE_VARIABLES := BUILD=$(WIDE) DESIGN=$(WIDE_DESIGN) RTL_INCLUDE=$(WIDE_SOURCE)/rtl \
+	FUNC_SDC=constraints/lmu_1500/func.sdc FLOW_SETUP=flow/lmu_1500_wide/setup.tcl \
+	FLOW_GRADE_FILES="$(wildcard flow/lmu_1500/*.tcl flow/lmu_1500_wide/*.tcl) views/lmu_1500_compact/lmu.lef" \
+	SKEW_TABLE=doc/skew_table_wide.rst SRAM_WINDOW=-90,-45 HOLD_FLOOR=6 SIGNOFF_CONFIG=lmu_1500_wide \
+	SLVT_LIMIT_PCT=12 CLOCK_PENDING_PREFIX=wide_clock_ \
+	XPROP_BENCH=$(WIDE_SOURCE)/tests/xprop_tb.sv SCAN_BENCH=$(WIDE_SOURCE)/tests/scan_shift_tb.sv
+wide_make = $(MAKE) --no-print-directory $(WIDE_VARIABLES)
+
+.PHONY: wide wide-source wide-abstracts wide-views
+
+wide:
+	$(MAKE) --no-print-directory status-source
+	$(MAKE) --no-print-directory lp-source
+	$(MAKE) --no-print-directory compact-source
+	$(MAKE) --no-print-directory wide-source
+	$(wide_make) gds
+
+# release 1.5's sources, bench and cases, then the capture patch
+wide-source: $(WIDE)/source.done
+$(WIDE)/source.sum: $(COMPACT)/source.done FORCE
+	$(call stamp,$(COMPACT)/source.sum $(WIDE_PATCH),wide source)
+$(WIDE)/source.done: $(WIDE)/source.sum
+	rm -rf $(WIDE_SOURCE)
+	mkdir -p $(WIDE_SOURCE)
+	cp -r $(COMPACT_SOURCE)/. $(WIDE_SOURCE)/
+	patch -s -d $(WIDE_SOURCE) -p1 < $(WIDE_PATCH)
+	touch $@
+
+# the abstracts that sign-off's rebuilt check compares with views/lmu_1500_wide, and their committed copies
+wide-abstracts: wide
+	$(wide_make) $(addprefix $(WIDE)/handoff/,$(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib)
+wide-views: wide
+	$(wide_make) VIEW_DIR=views/lmu_1500_wide views-database
+
+# hand-off of release 1.6, the product
+ifeq ($(BUILD),build/$(TOP))
+handoff: wide-handoff-database
+views: wide-views
+endif
+
+.PHONY: handoff views
+
+# release 1.0's targets on the wide database: make wide-check-routed, wide-check-slack, wide-clock-report,
+# wide-skew-table, wide-hold-share, wide-check-floorplan, wide-early, wide-scan-shift, wide-xprop, wide-equivalence,
+# wide-handoff-database, wide-synth, wide-floorplan, wide-place, wide-cts, wide-route, wide-image
+wide-%: wide-source
+	$(wide_make) $*
+
+# runs from random starts of the design's registers: release 1.4's runs, on the derivative
+WIDE_RANDOM_RUNS := $(LP_RANDOM_RUNS)
+ifeq ($(BUILD),$(WIDE))
+wide-random-starts: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@failed=""; \
+	for run in $(WIDE_RANDOM_RUNS); do \
+		test=$${run%:*}; seed=$${run#*:}; log=$(CHECKS)/random_$${test}_$$seed.log; \
+		$(call simulate_random,lmu_tb,$(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram7_256x32.sv \
+			$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(RTL_FILES) $(WIDE_SOURCE)/tb/lmu_tb.sv \
+			+test=$$test +cases=$(WIDE_SOURCE)/tests/cases +period_ns=0.6666,$$log,$$seed); \
+		status=$$?; \
+		if test $$status -eq 0 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass $$test from random start $$seed"; \
+		else echo "FAIL $$test from random start $$seed ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed"
+else
+wide-random-starts: wide-source
+	$(wide_make) wide-random-starts
+endif
+
+# the units that the capture patch leaves alone run their tests on release 1.4's copy, which must equal this one
+# outside the capture unit
+wide-unchanged: wide-source lp-source
+	diff -r -x lmu_capture.sv $(LP_SOURCE) $(WIDE_SOURCE)
+	@echo "the sources equal release 1.4's patched copy outside lmu_capture.sv"
+
+# the grade's time compare test on the derivative's capture unit
+WIDE_CAPTURE_TEST_FILES := $(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(addprefix $(WIDE_SOURCE)/rtl/, \
+	lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x64.sv lmu_capture.sv) $(WIDE)/checks/capture_tb.sv
+wide-capture-test: wide-source $(CELL_MODELS)
+	@mkdir -p $(WIDE)/checks
+	sed "s/\.test_mode      (1'b0),/&\n    .scan_en        (1'b0),/" grade/tests/capture_tb.sv > $(WIDE)/checks/capture_tb.sv
+	$(call simulate,capture_tb,$(WIDE_CAPTURE_TEST_FILES),$(WIDE)/checks/capture.log); \
+	status=$$?; grep -E '^CAPTURE (PASS|FAIL)' $(WIDE)/checks/capture.log; \
+	test $$status -eq 0 && grep -q '^CAPTURE PASS' $(WIDE)/checks/capture.log
+
+.PHONY: wide-random-starts wide-unchanged wide-capture-test
