@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {2 * int(ceil(sqrt($core_area * $core_aspect) / $row_height / 2))}]
+if {$core_size ne ""} {
+    lassign $core_size fixed_sites rows
+}
 
 # The north row is flipped against the core's top edge, so its M4 pins land on tracks only for some row
 # counts. The nearest even row count that puts the pin nearest the macro's lower edge on a track is taken.
@@ -31,6 +34,12 @@ proc pins_on_track {rows} {
     expr {abs(fmod($pin + $::m4_track_pitch / 2, $::m4_track_pitch) - $::m4_track_pitch / 2) < 0.001}
 }
 foreach step {0 -2 2 -4 4 -6 6} {
+    if {$core_size ne ""} {
+        if {![pins_on_track $rows]} {
+            error "floorplan: the fixed core of $rows rows puts the north row's pins off the M4 tracks"
+        }
+        break
+    }
     if {[pins_on_track [expr {$rows + $step}]]} {
         incr rows $step
         break
@@ -38,6 +47,9 @@ foreach step {0 -2 2 -4 4 -6 6} {
 }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+if {$core_size ne ""} {
+    set sites $fixed_sites
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -61,10 +73,11 @@ proc bank_index {inst} {
 set capture {}
 set replica {}
 set bins {}
+set capture_bank_master [expr {$capture_banks_per_site == 2 ? $bin_master : $capture_master}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {$master eq $capture_master && [string match u_capture.* $name]} {
+    if {$master eq $capture_bank_master && [string match u_capture.* $name]} {
         dict set capture [bank_index $inst] $inst
     } elseif {$master eq $capture_master && [string match u_replica.* $name]} {
         dict set replica [bank_index $inst] $inst
@@ -72,17 +85,18 @@ foreach inst [$block getInsts] {
         dict set bins [bank_index $inst] $inst
     }
 }
-if {[dict size $capture] != 32 || [dict size $replica] != 2 || [dict size $bins] != 8} {
+if {[dict size $capture] != 8 * $capture_banks_per_site || [dict size $replica] != 2 || [dict size $bins] != 8} {
     error "macros found: [dict size $capture] capture, [dict size $replica] replica, [dict size $bins] bin banks"
 }
 
-# capture bank k = slot * 16 + site * 4 + bank; bin bank k = buffer * 4 + site
+# capture bank k = (slot * 4 + site) * banks per site + bank; bin bank k = buffer * 4 + site
 proc row_members {capture replica bins sites replica_slot} {
     set members {}
+    set banks $::capture_banks_per_site
     foreach site $sites {
         foreach slot {0 1} {
-            foreach bank {0 1 2 3} {
-                lappend members [dict get $capture [expr {$slot * 16 + $site * 4 + $bank}]]
+            for {set bank 0} {$bank < $banks} {incr bank} {
+                lappend members [dict get $capture [expr {($slot * 4 + $site) * $banks + $bank}]]
             }
         }
     }
@@ -103,6 +117,9 @@ proc row_length {members} {
     set length 0.0
     set index 0
     foreach inst $members {
+        if {[dict exists $::macro_row_gaps $index]} {
+            set length [expr {$length + [dict get $::macro_row_gaps $index]}]
+        }
         set master [$inst getMaster]
         set width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
         set length [expr {$length + $width}]
@@ -137,6 +154,11 @@ foreach {members y side} [list $south_members $core_bottom south $north_members 
     set x $row_start
     set index 0
     foreach inst $members {
+        if {[dict exists $macro_row_gaps $index]} {
+            set gap [dict get $macro_row_gaps $index]
+            lappend channels [list $side $x [expr {$x + $gap}]]
+            set x [expr {$x + $gap}]
+        }
         set master [$inst getMaster]
         set width [expr {[$master getWidth] / double($units)}]
         if {$side eq "south"} {

@@ -43,6 +43,13 @@ set pin_lef ""
 # a LEF abstract whose signal pins keep their edge, layer, shape and order along each edge, at positions spread over
 # this outline, none when empty
 set pin_order_lef ""
+# core of a fixed size, as SITES ROWS, in place of the one that core_utilization gives; none when empty
+set core_size {}
+# capture banks of a site in one buffer: 4 of capture_master, or 2 of bin_master with two samples a word
+set capture_banks_per_site 4
+# extra space in each macro row before the member of this index, as INDEX UM pairs, kept free of cells as the
+# channels are; none when empty
+set macro_row_gaps {}
 
 # placement
 set place_density 0.62

@@ -46,7 +46,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && $core_size ne ""} {
+    lassign $core_size fixed_sites fixed_rows
+    set fixed [expr {abs($core_width - $fixed_sites * $site_width) < 0.001 && abs($core_height - $fixed_rows * $row_height) < 0.001}]
+    judge utilization [expr {$fixed && $utilization < 0.80}] \
+        [format "%.1f%% of the fixed core of %d sites by %d rows (cells %.0f um2 with scan, macros %.0f um2)" \
+            [expr {100 * $utilization}] $fixed_sites $fixed_rows $cell_area $macro_area]
+} elseif {$stage eq "floorplan"} {
     judge utilization [expr {abs($utilization - $core_utilization) < 0.005}] \
         [format "%.1f%% of the core (cells %.0f um2 with scan, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 } else {
@@ -98,7 +104,7 @@ foreach inst $macros {
     }
     regexp {g_bank\\?\[(\d+)\\?\]} $name -> index
     if {[string match u_capture.* $name]} {
-        set site [expr {($index / 4) % 4}]
+        set site [expr {($index / $capture_banks_per_site) % 4}]
         if {($site < 2) != ($side eq "south")} {
             lappend bad "capture site $site bank $name in the $side row"
         }
@@ -110,8 +116,12 @@ foreach inst $macros {
         }
     }
 }
-judge macro_rows [expr {[llength $bad] == 0 && [llength $macros] == 42}] \
-    [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "42 macros, sites 0-1 south and 2-3 north, orientations R0/MY and MX/R180"}]
+set macro_count [expr {8 * $capture_banks_per_site + 2 + 8}]
+if {[llength $macros] != $macro_count} {
+    lappend bad "[llength $macros] macros, not $macro_count"
+}
+judge macro_rows [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "$macro_count macros, sites 0-1 south and 2-3 north, orientations R0/MY and MX/R180"}]
 
 # pin channels and backs
 proc faces_east {inst} {
@@ -132,7 +142,8 @@ foreach side {south north} {
             }
             lappend channels [list [[$left getBBox] xMax] [[$right getBBox] xMin] [[$left getBBox] yMin] [[$left getBBox] yMax]]
         } elseif {![faces_east $left] && [faces_east $right]} {
-            if {$gap != 0} {
+            set listed [expr {[llength [lmap {index width} $macro_row_gaps { expr {abs($gap - $width) < 0.01 ? 1 : [continue]} }]] > 0}]
+            if {$gap != 0 && !$listed} {
                 lappend bad [format "backs %.2f um apart at %s" $gap [$left getName]]
             }
         } else {
