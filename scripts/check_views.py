@@ -8,7 +8,8 @@ from collections import Counter
 SIGNAL_LAYERS = ["M%d" % index for index in range(1, 8)]
 SUPPLY_LAYERS = {"M8", "M9"}
 SRAM_MASTERS = ("fakeram7_256x32", "fakeram_256x64")
-SRAM_COUNT = 42
+# 42 macros up to release 1.5, 26 with the wide capture banks of release 1.6
+SRAM_COUNTS = (42, 26)
 
 # ports grouped by interface; clock and static ports carry no budget of their own
 PORT_GROUPS = [
@@ -225,8 +226,9 @@ def check_layout(def_path, lef_path, gds_path):
                "%d instances of %d masters as in the DEF" % (sum(placed.values()), len(placed)) if not differing else
                "counts differ from the DEF for %s" % ["%s %d/%d" % (m, placed.get(m, 0), def_masters[m]) for m in differing[:5]])
         srams = sum(masters[master] for master in SRAM_MASTERS)
-        result("gds_srams", srams == SRAM_COUNT and len(empty) == len(SRAM_MASTERS),
-               "%d SRAM instances of the empty cells %s" % (srams, ", ".join(empty)))
+        wanted = sum(def_masters.get(master, 0) for master in SRAM_MASTERS)
+        result("gds_srams", srams == wanted and wanted in SRAM_COUNTS and len(empty) == len(SRAM_MASTERS),
+               "%d SRAM instances of the empty cells %s, %d in the DEF" % (srams, ", ".join(empty), wanted))
 
 
 def read_flat(path):
