@@ -80,7 +80,7 @@ EQUIVALENCE_GOLDEN_X := free
 # spare flops that a metal-only ECO used, named in the netlist's copy after the RTL registers that they implement
 EQUIVALENCE_REGISTER_MAP ?=
 EQUIVALENCE_X_FINDINGS :=
-ifneq ($(filter $(SIGNOFF_CONFIG),lmu_1500 lmu_1500_status lmu_1500_lp lmu_1500_compact),)
+ifneq ($(filter $(SIGNOFF_CONFIG),lmu_1500 lmu_1500_status lmu_1500_lp lmu_1500_compact lmu_1500_wide),)
 EQUIVALENCE_GOLDEN_X := dont_care
 EQUIVALENCE_X_FINDINGS := x Const in lmu|x Index in lmu|lmu_leading_edge.sv:693: this read of pairs_valid can pass the end of [5:0]
 endif
