@@ -32,11 +32,11 @@ step tables python3 model/gen_tables.py
 # generated cases match their generator
 step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases'
 
-# The flows of releases 1.0 to 1.4 are left to their release runs, which rebuild their databases byte for byte.
-# CI keeps every release's function and builds release 1.5's flow at full size.
+# The flows of releases 1.0 to 1.5 are left to their release runs, which rebuild their databases byte for byte.
+# CI keeps every release's function and builds release 1.6's flow at full size.
 
 # releases 1.0 to 1.3: lock, design, bench and coverage of each copy, the grade's unit tests and release 1.3's random
-# starts (mutants run on release 1.5's copy, which holds the same testbench)
+# starts (mutants run on release 1.6's copy, which holds the same testbench)
 step function signoff run signoff/lmu.toml --only lock,design,bench,coverage --out build/signoff-function -j 8
 step offset-source make offset-source
 step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage \
@@ -64,28 +64,36 @@ step lp-replica make lp-replica-test
 step lp-replica-mutant make lp-replica-mutant
 step lp-proof make lp-proof
 
-# release 1.5, the compact outline: its copy's function with the mutants, which run beside the flow, then its flow
-# through detailed routing and the ECO stage, its checks and its hand-off views against the committed ones
+# release 1.5, the compact outline: its copy equals release 1.4's (its flow is left to its release run)
 step compact-source make compact-source
 step compact-copy diff -r build/lmu_1500_lp/src build/lmu_1500_compact/src
+
+# release 1.6, the wide capture banks: its copy's function with the mutants, which run beside the flow, its capture
+# tests, then its flow through detailed routing and the ECO stage, its checks and its hand-off views against the
+# committed ones
+step wide-source make wide-source
+step wide-unchanged make wide-unchanged
 mkdir -p build/ci
-signoff run signoff/lmu_1500_compact.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff-compact-function -j 6 > build/ci/compact-function.log 2>&1 &
-compact_function=$!
-step compact-flow make compact
-step compact-routed make compact-check-routed
-step compact-slack make compact-check-slack
-step compact-clocks make compact-clock-report
-step compact-hold make compact-hold-share
-step compact-floorplan make compact-check-floorplan
-step compact-early make compact-early
-step compact-equivalence make compact-equivalence
-step compact-handoff make handoff
-step compact-rebuilt signoff run signoff/lmu_1500_compact.toml --only rebuilt --out build/signoff-compact-rebuilt
-wait $compact_function
-compact_function_status=$?
-tail -8 build/ci/compact-function.log
-step compact-function test $compact_function_status -eq 0
+signoff run signoff/lmu_1500_wide.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-wide-function -j 6 > build/ci/wide-function.log 2>&1 &
+wide_function=$!
+step wide-capture make wide-capture-test
+step wide-compare make wide-capture-compare
+step wide-compare-mutants make wide-capture-compare-mutants
+step wide-flow make wide
+step wide-routed make wide-check-routed
+step wide-slack make wide-check-slack
+step wide-clocks make wide-clock-report
+step wide-hold make wide-hold-share
+step wide-floorplan make wide-check-floorplan
+step wide-early make wide-early
+step wide-equivalence make wide-equivalence
+step wide-handoff make handoff
+step wide-rebuilt signoff run signoff/lmu_1500_wide.toml --only rebuilt --out build/signoff-wide-rebuilt
+wait $wide_function
+wide_function_status=$?
+tail -8 build/ci/wide-function.log
+step wide-function test $wide_function_status -eq 0
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"

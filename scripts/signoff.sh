@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # The whole sign-off of a design's final layout, then the project's own scripts on the same database.
-# The first argument names the configuration: lmu_1500_compact (release 1.5, the 1.5 GHz grade in a tenth less
-# area), lmu_1500_lp (release 1.4, the 1.5 GHz grade re-implemented for power), lmu_1500_status (release 1.3, the metal-only ECO on the 1.5 GHz grade's database), lmu_1500 (release 1.2,
+# The first argument names the configuration: lmu_1500_wide (release 1.6, release 1.5 with the capture buffers in
+# 256x64 macros), lmu_1500_compact (release 1.5, the 1.5 GHz grade in a tenth less area), lmu_1500_lp (release 1.4, the 1.5 GHz grade re-implemented for power), lmu_1500_status (release 1.3, the metal-only ECO on the 1.5 GHz grade's database), lmu_1500 (release 1.2,
 # the 1.5 GHz grade), lmu_offset (release 1.1, the ECO on release 1.0's database) or lmu (release 1.0). Further
 # arguments are passed to the sign-off command (--record, --release). Prints one line per step; exit 1 if any fails.
 set -u
 cd "$(dirname "$0")/.."
 
-design=${1:-lmu_1500_compact}
+design=${1:-lmu_1500_wide}
 shift || true
 case $design in
   lmu) build=build/lmu; prefix="" ;;
@@ -16,6 +16,7 @@ case $design in
   lmu_1500_status) build=build/lmu_1500_status; prefix="status-" ;;
   lmu_1500_lp) build=build/lmu_1500_lp; prefix="lp-" ;;
   lmu_1500_compact) build=build/lmu_1500_compact; prefix="compact-" ;;
+  lmu_1500_wide) build=build/lmu_1500_wide; prefix="wide-" ;;
   *) echo "signoff: unknown configuration $design"; exit 1 ;;
 esac
 
@@ -69,6 +70,7 @@ summary() {
     lane-test) grep -E '^LANE ' "$2" | tail -1 ;;
     gate-test) grep -E '^(cycles|GATE) ' "$2" | tr '\n' ' ' ;;
     capture-test) grep -E '^CAPTURE ' "$2" | tail -1 ;;
+    capture-compare) grep -E '^CAPTURE COMPARE ' "$2" | tail -1 ;;
     replica-test) grep -E '^REPLICA ' "$2" | tail -1 ;;
     source) tail -1 "$2" ;;
     replica-mutant) grep -E '^[0-9]+ port mismatches' "$2" | sed 's/$/, so the test fails on survivor 6/' ;;
@@ -90,6 +92,11 @@ case $design in
     # both layouts, so that no two makes write the same source stamps.
     step layout bash -c 'make --no-print-directory status-source && make --no-print-directory lp-source &&
       make --no-print-directory compact-source && make --no-print-directory -j 2 lp-gds compact-gds' ;;
+  lmu_1500_wide)
+    # release 1.5's layout is the start of the frozen outline and pins check
+    step layout bash -c 'make --no-print-directory status-source && make --no-print-directory lp-source &&
+      make --no-print-directory compact-source && make --no-print-directory wide-source &&
+      make --no-print-directory -j 2 compact-gds wide-gds' ;;
 esac
 if [ -n "$failed" ]; then
   echo "signoff: the layout did not build ($logs/layout.log)"
@@ -106,6 +113,7 @@ case $design in
   lmu_1500_status) step views make status-abstracts ;;
   lmu_1500_lp) step views make lp-abstracts ;;
   lmu_1500_compact) step views make compact-abstracts ;;
+  lmu_1500_wide) step views make wide-abstracts ;;
 esac
 
 # only SIGNOFF PASS passes; an open item ends the run as SIGNOFF OPEN with exit 0
@@ -141,6 +149,19 @@ if [ "$design" = lmu_1500_compact ]; then
   step random-starts make lp-random-starts
   step lane-test make lp-lane-test
   step capture-test make lp-capture-test
+  step replica-test make lp-replica-test
+  step replica-mutant make lp-replica-mutant
+fi
+if [ "$design" = lmu_1500_wide ]; then
+  # The units outside the capture unit are release 1.4's: their tests run on release 1.4's copy, which must equal
+  # this one outside lmu_capture.sv.
+  step source make wide-unchanged
+  step gate-test make lp-gate-test
+  step random-starts make wide-random-starts
+  step lane-test make lp-lane-test
+  step capture-test make wide-capture-test
+  step capture-compare make wide-capture-compare
+  step compare-mutants make wide-capture-compare-mutants
   step replica-test make lp-replica-test
   step replica-mutant make lp-replica-mutant
 fi

@@ -93,3 +93,62 @@ wide-capture-test: wide-source $(CELL_MODELS)
 	test $$status -eq 0 && grep -q '^CAPTURE PASS' $(WIDE)/checks/capture.log
 
 .PHONY: wide-random-starts wide-unchanged wide-capture-test
+
+# the derivative's capture unit beside release 1.5's on random traffic, every sample that the correlator can read
+# compared cycle by cycle, two seeds
+# Release 1.5's unit, package, clock gate and SRAM wrapper are renamed so that both units elaborate together.
+WIDE_COMPARE_REFERENCE := $(WIDE)/checks/capture_reference.sv
+WIDE_COMPARE_SEEDS := 1 2
+WIDE_COMPARE_CYCLES := 3000000
+WIDE_COMPARE_FILES := $(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram7_256x32.sv \
+	$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(addprefix $(WIDE_SOURCE)/rtl/, \
+	lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x64.sv) $(WIDE_COMPARE_REFERENCE) wide/tests/capture_compare_tb.sv
+
+$(WIDE_COMPARE_REFERENCE): $(COMPACT)/source.done
+	@mkdir -p $(@D)
+	cat $(addprefix $(COMPACT_SOURCE)/rtl/,lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x32.sv lmu_capture.sv) | \
+		sed -E 's/\<(lmu_pkg|lmu_clock_gate|lmu_sram_256x32|lmu_capture)\>/\1_reference/g' > $@
+
+# compare_run: unit file, log stem; one line per seed, exit 0 only if every seed passes
+compare_run = failed=0; \
+	for seed in $(WIDE_COMPARE_SEEDS); do \
+		log=$(WIDE)/checks/$(2)_$$seed.log; \
+		$(call simulate,capture_compare_tb,$(WIDE_COMPARE_FILES) $(1) +seed=$$seed +cycles=$(WIDE_COMPARE_CYCLES),$$log); \
+		status=$$?; \
+		verdict=$$(grep -E '^CAPTURE COMPARE (PASS|FAIL)$$' $$log); \
+		echo "seed $$seed: $${verdict:-no verdict}, exit $$status, $$(grep -E -o "[0-9]+ reads compared" $$log)"; \
+		test $$status -eq 0 && test "$$verdict" = "CAPTURE COMPARE PASS" || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+wide-capture-compare: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_REFERENCE)
+	@$(call compare_run,$(WIDE_SOURCE)/rtl/lmu_capture.sv,capture_compare)
+	@echo "CAPTURE COMPARE PASS on seeds $(WIDE_COMPARE_SEEDS)"
+
+# spoiled copies of the derivative's unit, each one line from the good one, on which the test must fail: the word
+# swap never taken, the holding register loaded on odd samples, the tag blind to the site
+WIDE_MUTANTS := swap holding tag
+WIDE_MUTANT_EDIT_swap := s/read_swap <= read_index\[0\] ^ tag_index\[0\];/read_swap <= 1'b0;/
+WIDE_MUTANT_EDIT_holding := s/(west_site == 2'(site)) \& ~site_count\[slot\]\[0\]) begin/(west_site == 2'(site)) \& site_count[slot][0]) begin/
+WIDE_MUTANT_EDIT_tag := s/ \& (read_site == tag_site)//
+
+wide-capture-compare-mutants: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_REFERENCE)
+	@status=0; \
+	for mutant in $(WIDE_MUTANTS); do \
+		case $$mutant in \
+			swap) edit="$(WIDE_MUTANT_EDIT_swap)" ;; \
+			holding) edit="$(WIDE_MUTANT_EDIT_holding)" ;; \
+			tag) edit="$(WIDE_MUTANT_EDIT_tag)" ;; \
+		esac; \
+		copy=$(WIDE)/checks/lmu_capture_$$mutant.sv; \
+		sed "$$edit" $(WIDE_SOURCE)/rtl/lmu_capture.sv > $$copy; \
+		if test "$$(diff $(WIDE_SOURCE)/rtl/lmu_capture.sv $$copy | grep -c '^<')" -ne 1; then \
+			echo "FAIL mutant $$mutant: the edit does not change exactly one line"; status=1; continue; \
+		fi; \
+		if ( $(call compare_run,$$copy,capture_mutant_$$mutant) ) > $(WIDE)/checks/capture_mutant_$$mutant.txt; then \
+			echo "FAIL mutant $$mutant: the test passes on it"; status=1; \
+		else echo "pass mutant $$mutant: the test fails on it ($$(grep -c FAIL $(WIDE)/checks/capture_mutant_$$mutant.txt) of 2 seeds)"; fi; \
+	done; \
+	exit $$status
+
+.PHONY: wide-capture-compare wide-capture-compare-mutants
