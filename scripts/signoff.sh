@@ -71,6 +71,8 @@ summary() {
     gate-test) grep -E '^(cycles|GATE) ' "$2" | tr '\n' ' ' ;;
     capture-test) grep -E '^CAPTURE ' "$2" | tail -1 ;;
     capture-compare) grep -E '^CAPTURE COMPARE ' "$2" | tail -1 ;;
+    compare-mutants) grep -cE '^pass mutant' "$2" | sed 's/$/ spoiled copies fail the capture compare test/' ;;
+    survivor-19) grep -E '^CAPTURE ' "$2" | sed 's/$/ on survivor 19, as required/' ;;
     replica-test) grep -E '^REPLICA ' "$2" | tail -1 ;;
     source) tail -1 "$2" ;;
     replica-mutant) grep -E '^[0-9]+ port mismatches' "$2" | sed 's/$/, so the test fails on survivor 6/' ;;
@@ -162,6 +164,7 @@ if [ "$design" = lmu_1500_wide ]; then
   step capture-test make wide-capture-test
   step capture-compare make wide-capture-compare
   step compare-mutants make wide-capture-compare-mutants
+  step survivor-19 make wide-survivor-19
   step replica-test make lp-replica-test
   step replica-mutant make lp-replica-mutant
 fi

@@ -94,61 +94,82 @@ wide-capture-test: wide-source $(CELL_MODELS)
 
 .PHONY: wide-random-starts wide-unchanged wide-capture-test
 
-# the derivative's capture unit beside release 1.5's on random traffic, every sample that the correlator can read
-# compared cycle by cycle, two seeds
+# the derivative's capture unit beside release 1.5's on random traffic, two seeds: every read that the correlator can
+# make compared with both units and the expected sample, captures across test_mode with each unit's bank model and
+# the rule between them, and each bank's clock against core_clk
 # Release 1.5's unit, package, clock gate and SRAM wrapper are renamed so that both units elaborate together.
 WIDE_COMPARE_REFERENCE := $(WIDE)/checks/capture_reference.sv
 WIDE_COMPARE_SEEDS := 1 2
 WIDE_COMPARE_CYCLES := 3000000
 WIDE_COMPARE_FILES := $(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram7_256x32.sv \
-	$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(addprefix $(WIDE_SOURCE)/rtl/, \
-	lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x64.sv) $(WIDE_COMPARE_REFERENCE) wide/tests/capture_compare_tb.sv
+	$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(addprefix $(WIDE_SOURCE)/rtl/,lmu_pkg.sv lmu_clock_gate.sv) \
+	$(WIDE_COMPARE_REFERENCE) wide/tests/capture_compare_tb.sv
 
 $(WIDE_COMPARE_REFERENCE): $(COMPACT)/source.done
 	@mkdir -p $(@D)
 	cat $(addprefix $(COMPACT_SOURCE)/rtl/,lmu_pkg.sv lmu_clock_gate.sv lmu_sram_256x32.sv lmu_capture.sv) | \
 		sed -E 's/\<(lmu_pkg|lmu_clock_gate|lmu_sram_256x32|lmu_capture)\>/\1_reference/g' > $@
 
-# compare_run: unit file, log stem; one line per seed, exit 0 only if every seed passes
+# compare_run: capture unit and SRAM wrapper files, log stem; one line per seed, exit 0 only if every seed passes
 compare_run = failed=0; \
 	for seed in $(WIDE_COMPARE_SEEDS); do \
 		log=$(WIDE)/checks/$(2)_$$seed.log; \
 		$(call simulate,capture_compare_tb,$(WIDE_COMPARE_FILES) $(1) +seed=$$seed +cycles=$(WIDE_COMPARE_CYCLES),$$log); \
 		status=$$?; \
 		verdict=$$(grep -E '^CAPTURE COMPARE (PASS|FAIL)$$' $$log); \
-		echo "seed $$seed: $${verdict:-no verdict}, exit $$status, $$(grep -E -o "[0-9]+ reads compared" $$log)"; \
+		echo "seed $$seed: $${verdict:-no verdict}, exit $$status, $$(grep -E -o '[0-9]+ reads compared' $$log | head -1)"; \
 		test $$status -eq 0 && test "$$verdict" = "CAPTURE COMPARE PASS" || failed=1; \
 	done; \
 	test $$failed -eq 0
 
+WIDE_CAPTURE_UNIT := $(WIDE_SOURCE)/rtl/lmu_capture.sv
+WIDE_CAPTURE_WRAPPER := $(WIDE_SOURCE)/rtl/lmu_sram_256x64.sv
+
 wide-capture-compare: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_REFERENCE)
-	@$(call compare_run,$(WIDE_SOURCE)/rtl/lmu_capture.sv,capture_compare)
+	@$(call compare_run,$(WIDE_CAPTURE_UNIT) $(WIDE_CAPTURE_WRAPPER),capture_compare)
 	@echo "CAPTURE COMPARE PASS on seeds $(WIDE_COMPARE_SEEDS)"
 
-# spoiled copies of the derivative's unit, each one line from the good one, on which the test must fail: the word
-# swap never taken, the holding register loaded on odd samples, the tag blind to the site
-WIDE_MUTANTS := swap holding tag
-WIDE_MUTANT_EDIT_swap := s/read_swap <= read_index\[0\] ^ tag_index\[0\];/read_swap <= 1'b0;/
-WIDE_MUTANT_EDIT_holding := s/(west_site == 2'(site)) \& ~site_count\[slot\]\[0\]) begin/(west_site == 2'(site)) \& site_count[slot][0]) begin/
-WIDE_MUTANT_EDIT_tag := s/ \& (read_site == tag_site)//
+# spoiled copies, each one line from the good file, on which the test must fail: the word swap never taken, the
+# holding register loaded on odd samples, the tag blind to the site, writes let through in test mode; and sign-off's
+# survivors 15 (capture bank 8's clock gate on the inverted clock) and 24 (bit 17 of slot 1's holding register of
+# site 3 stuck at 0)
+WIDE_MUTANTS := swap holding tag test_write survivor_15 survivor_24
+wide_mutant_file_test_write := $(WIDE_CAPTURE_WRAPPER)
+wide_mutant_edit_swap := s/read_swap <= read_index\[0\] ^ tag_index\[0\];/read_swap <= 1'b0;/
+wide_mutant_edit_holding := s/(west_site == 2'(site)) \& ~site_count\[slot\]\[0\]) begin/(west_site == 2'(site)) \& site_count[slot][0]) begin/
+wide_mutant_edit_tag := s/ \& (read_site == tag_site)//
+wide_mutant_edit_test_write := s/\.ce_in  (enable \& ~test_mode),/.ce_in  (enable \& (~test_mode | write)),/
+wide_mutant_edit_survivor_15 := s/\.clock     (clock),/.clock     ((bank == 8) ? ~clock : clock),/
+wide_mutant_edit_survivor_24 := s/even_sample\[slot\]\[site\] <= west_data;/even_sample[slot][site] <= west_data \& ~(((slot == 1) \&\& (site == 3)) ? 32'h00020000 : 32'h0);/
 
 wide-capture-compare-mutants: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_REFERENCE)
 	@status=0; \
-	for mutant in $(WIDE_MUTANTS); do \
-		case $$mutant in \
-			swap) edit="$(WIDE_MUTANT_EDIT_swap)" ;; \
-			holding) edit="$(WIDE_MUTANT_EDIT_holding)" ;; \
-			tag) edit="$(WIDE_MUTANT_EDIT_tag)" ;; \
-		esac; \
-		copy=$(WIDE)/checks/lmu_capture_$$mutant.sv; \
-		sed "$$edit" $(WIDE_SOURCE)/rtl/lmu_capture.sv > $$copy; \
-		if test "$$(diff $(WIDE_SOURCE)/rtl/lmu_capture.sv $$copy | grep -c '^<')" -ne 1; then \
-			echo "FAIL mutant $$mutant: the edit does not change exactly one line"; status=1; continue; \
-		fi; \
-		if ( $(call compare_run,$$copy,capture_mutant_$$mutant) ) > $(WIDE)/checks/capture_mutant_$$mutant.txt; then \
-			echo "FAIL mutant $$mutant: the test passes on it"; status=1; \
-		else echo "pass mutant $$mutant: the test fails on it ($$(grep -c FAIL $(WIDE)/checks/capture_mutant_$$mutant.txt) of 2 seeds)"; fi; \
-	done; \
+	$(foreach mutant,$(WIDE_MUTANTS), \
+		good=$(or $(wide_mutant_file_$(mutant)),$(WIDE_CAPTURE_UNIT)); \
+		copy=$(WIDE)/checks/mutant_$(mutant).sv; \
+		sed "$(wide_mutant_edit_$(mutant))" $$good > $$copy; \
+		if test "$$(diff $$good $$copy | grep -c '^<')" -ne 1; then \
+			echo "FAIL mutant $(mutant): the edit does not change exactly one line of $$good"; status=1; \
+		else \
+			files="$(WIDE_CAPTURE_UNIT) $(WIDE_CAPTURE_WRAPPER)"; files=$$(echo " $$files " | sed "s| $$good | $$copy |"); \
+			if ( $(call compare_run,$$files,capture_mutant_$(mutant)) ) > $(WIDE)/checks/capture_mutant_$(mutant).txt; then \
+				echo "FAIL mutant $(mutant): the test passes on it"; status=1; \
+			else echo "pass mutant $(mutant): the test fails on it ($$(grep -c FAIL $(WIDE)/checks/capture_mutant_$(mutant).txt) of $(words $(WIDE_COMPARE_SEEDS)) seeds)"; fi; \
+		fi;) \
 	exit $$status
 
-.PHONY: wide-capture-compare wide-capture-compare-mutants
+# sign-off's survivor 19 (bit 32 of slot 1's start time stuck at 1 in the start compare) fails the grade's capture
+# test on the derivative's unit
+wide-survivor-19: wide-source $(CELL_MODELS)
+	@mkdir -p $(WIDE)/checks
+	sed "s/\.test_mode      (1'b0),/&\n    .scan_en        (1'b0),/" grade/tests/capture_tb.sv > $(WIDE)/checks/capture_tb.sv
+	sed "s/> slot_start\[slot\]\[16 \* piece +: 16\];/> (slot_start[slot][16 * piece +: 16] | 16'((slot == 1) \&\& (piece == 2)));/" \
+		$(WIDE_CAPTURE_UNIT) > $(WIDE)/checks/mutant_survivor_19.sv
+	@test "$$(diff $(WIDE_CAPTURE_UNIT) $(WIDE)/checks/mutant_survivor_19.sv | grep -c '^<')" -eq 1 || \
+		{ echo "the survivor 19 edit does not change exactly one line"; exit 1; }
+	$(call simulate,capture_tb,$(filter-out $(WIDE_CAPTURE_UNIT),$(WIDE_CAPTURE_TEST_FILES)) \
+		$(WIDE)/checks/mutant_survivor_19.sv,$(WIDE)/checks/capture_survivor_19.log); \
+	status=$$?; grep -E '^CAPTURE (PASS|FAIL)' $(WIDE)/checks/capture_survivor_19.log; \
+	test $$status -ne 0 && grep -q '^CAPTURE FAIL' $(WIDE)/checks/capture_survivor_19.log
+
+.PHONY: wide-capture-compare wide-capture-compare-mutants wide-survivor-19

@@ -131,9 +131,36 @@ module capture_compare_tb;
   int     wrapped_searches = 0;
   int     odd_offsets = 0;
   int     skipped_sites = 0;
+  int     across_errors = 0;
+  int     difference_errors = 0;
+  int     across_compared = 0;
+  int     across_differing = 0;
+  int     across_unknown = 0;
+  int     captures_checked = 0;
+  int     sites_checked = 0;
+  int     positions_differing = 0;
+  int     rise_differences = 0;
+  int     fall_differences = 0;
+  int     kept_differences = 0;
+  int     locked_patterns = 0;
+  int     pulse_plans = 0;
+
+  int     phase_errors = 0;
+
+  // Each macro's clock must rise with core_clk. A gate that took the inverted clock would clock its macro on the
+  // falling edge, which gives the same data in a run without delays.
+  for (genvar bank = 0; bank < 2 * SLOTS * SITES; bank++) begin : g_phase
+    always @(posedge dut.g_bank[bank].u_sram.macro_clock) begin
+      if (clock !== 1'b1) begin
+        if (phase_errors < SHOWN)
+          $display("error: cycle %0d: capture bank %0d clocked while core_clk is low", cycle, bank);
+        phase_errors++;
+      end
+    end
+  end
 
   function automatic void mismatch(string text);
-    if (port_errors + read_errors < SHOWN)
+    if (port_errors + read_errors + across_errors + difference_errors < SHOWN)
       $display("error: cycle %0d: %s", cycle, text);
   endfunction
 
@@ -152,6 +179,25 @@ module capture_compare_tb;
   int                        model_count [SLOTS][SITES];
   logic [31:0]               model_window [SLOTS][SITES][WINDOW];
 
+  // bank contents of both units, unknown until written
+  // Each position keeps the capture number of its last write and the count of test_mode changes at the write
+  // cycle of its sample, written or not, so that a difference can be traced to its pair.
+  logic [31:0]               reference_bank [SLOTS][SITES][WINDOW];
+  logic [31:0]               wide_bank [SLOTS][SITES][WINDOW];
+  int                        reference_written [SLOTS][SITES][WINDOW];
+  int                        wide_written [SLOTS][SITES][WINDOW];
+  int                        write_changes [SLOTS][SITES][WINDOW];
+  logic [31:0]               model_holding [SLOTS][SITES];
+  logic [SLOTS-1:0]          bank_pending = '0;
+  logic [1:0]                bank_pending_site [SLOTS];
+  int                        bank_pending_index [SLOTS];
+  logic [31:0]               bank_pending_data [SLOTS];
+  int                        model_capture [SLOTS];
+  logic [SLOTS-1:0]          model_checked = '0;
+  int                        capture_number = 0;
+  int                        changes_seen = 0;
+  logic                      last_test_mode = 0;
+
   // read requests in flight, entry 2 is answered in the current cycle
   logic        pending_check [3];
   logic [31:0] pending_expected [3];
@@ -161,6 +207,9 @@ module capture_compare_tb;
   longint      pending_cycle [3];
   logic        pending_free [3];
   logic        pending_same_word [3];
+  logic        pending_across [3];
+  logic [31:0] pending_reference [3];
+  logic [31:0] pending_wide [3];
   logic        previous_read = 0;
   logic        previous_slot;
   logic [1:0]  previous_site;
@@ -171,12 +220,70 @@ module capture_compare_tb;
     for (int slot = 0; slot < SLOTS; slot++)
       for (int site = 0; site < SITES; site++)
         model_count[slot][site] = 0;
-    for (int stage = 0; stage < 3; stage++)
+    for (int stage = 0; stage < 3; stage++) begin
       pending_check[stage] = 0;
+      pending_across[stage] = 0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      model_capture[slot] = 0;
+      for (int site = 0; site < SITES; site++)
+        for (int index = 0; index < WINDOW; index++) begin
+          reference_written[slot][site][index] = 0;
+          wide_written[slot][site][index] = 0;
+        end
+    end
   end
 
   function automatic logic site_defined(logic slot, logic [1:0] site);
     return model_ended[slot] && !model_aborted[slot] && model_clean[slot] && model_count[slot][site] == WINDOW;
+  endfunction
+
+  function automatic logic site_across(logic slot, logic [1:0] site);
+    return model_ended[slot] && !model_aborted[slot] && !model_clean[slot] && model_count[slot][site] == WINDOW;
+  endfunction
+
+  // bank models of a complete capture that saw test_mode 1, against each other
+  // A difference must be the even sample of a pair whose two write cycles saw different values of test_mode. An
+  // even position that neither unit wrote in this capture keeps an older difference, for example from a reset in
+  // mid-pair, and is only counted.
+  function automatic void compare_banks(int slot);
+    int differences;
+    int changes;
+
+    captures_checked++;
+    for (int site = 0; site < SITES; site++) begin
+      if (model_count[slot][site] != WINDOW)
+        continue;
+      sites_checked++;
+      differences = 0;
+      for (int index = 0; index < WINDOW; index++) begin
+        if ($isunknown(reference_bank[slot][site][index]) || $isunknown(wide_bank[slot][site][index]) ||
+            reference_bank[slot][site][index] == wide_bank[slot][site][index])
+          continue;
+        if (index % 2 == 0 && reference_written[slot][site][index] != model_capture[slot] &&
+            wide_written[slot][site][index] != model_capture[slot]) begin
+          kept_differences++;
+          continue;
+        end
+        differences++;
+        positions_differing++;
+        if (reference_written[slot][site][index] == model_capture[slot])
+          rise_differences++;
+        else
+          fall_differences++;
+        if (index % 2 == 1 || (write_changes[slot][site][index + 1] - write_changes[slot][site][index]) % 2 == 0) begin
+          mismatch($sformatf("slot %0d site %0d index %0d differs between the bank models, %h against reference %h, without a test_mode change in its pair",
+                             slot, site, index, wide_bank[slot][site][index], reference_bank[slot][site][index]));
+          difference_errors++;
+        end
+      end
+      changes = write_changes[slot][site][WINDOW - 1] - write_changes[slot][site][0];
+      if (differences > changes) begin
+        mismatch($sformatf("slot %0d site %0d has %0d positions that differ between the bank models over %0d test_mode changes",
+                           slot, site, differences, changes));
+        difference_errors++;
+      end
+    end
   endfunction
 
   always @(posedge clock) begin
@@ -190,6 +297,39 @@ module capture_compare_tb;
 
     cycle++;
 
+    // bank writes of the cycle before, enabled by this cycle's test_mode
+    if (test_mode !== last_test_mode)
+      changes_seen++;
+    last_test_mode = test_mode;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int site;
+      int index;
+
+      if (!bank_pending[slot])
+        continue;
+      site = bank_pending_site[slot];
+      index = bank_pending_index[slot];
+      write_changes[slot][site][index] = changes_seen;
+      if (!test_mode) begin
+        reference_bank[slot][site][index] = bank_pending_data[slot];
+        reference_written[slot][site][index] = model_capture[slot];
+        if (index % 2 == 1) begin
+          wide_bank[slot][site][index - 1] = model_holding[slot][site];
+          wide_bank[slot][site][index] = bank_pending_data[slot];
+          wide_written[slot][site][index - 1] = model_capture[slot];
+          wide_written[slot][site][index] = model_capture[slot];
+        end
+      end
+    end
+    bank_pending = '0;
+
+    // captures across test_mode, once their last write is in
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (model_ended[slot] && !model_aborted[slot] && !model_clean[slot] && !model_checked[slot]) begin
+        model_checked[slot] = 1;
+        compare_banks(slot);
+      end
+
     // request of the cycle that ends here
     for (int stage = 2; stage > 0; stage--) begin
       pending_check[stage]    = pending_check[stage - 1];
@@ -200,6 +340,9 @@ module capture_compare_tb;
       pending_cycle[stage]    = pending_cycle[stage - 1];
       pending_free[stage]     = pending_free[stage - 1];
       pending_same_word[stage] = pending_same_word[stage - 1];
+      pending_across[stage]    = pending_across[stage - 1];
+      pending_reference[stage] = pending_reference[stage - 1];
+      pending_wide[stage]      = pending_wide[stage - 1];
     end
     pending_check[0]    = read && !reset && !test_mode && site_defined(read_slot, read_site);
     pending_expected[0] = model_window[read_slot][read_site][read_index];
@@ -210,6 +353,13 @@ module capture_compare_tb;
     pending_free[0]     = free_port;
     pending_same_word[0] = previous_read && read_slot == previous_slot && read_site == previous_site &&
                            read_index[9:1] == previous_index[9:1];
+    pending_reference[0] = reference_bank[read_slot][read_site][read_index];
+    pending_wide[0]      = wide_bank[read_slot][read_site][read_index];
+    pending_across[0]    = read && !reset && !test_mode && site_across(read_slot, read_site);
+    if (pending_across[0] && ($isunknown(pending_reference[0]) || $isunknown(pending_wide[0]))) begin
+      pending_across[0] = 0;
+      across_unknown++;
+    end
     previous_read  = read && !reset && !test_mode;
     previous_slot  = read_slot;
     previous_site  = read_site;
@@ -241,6 +391,21 @@ module capture_compare_tb;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (take[slot] && !reset)
         model_window[slot][west_site][model_count[slot][west_site]] = west_data;
+
+      // the holding register loads on every even take, reset or not
+      if (take[slot] && model_count[slot][west_site] % 2 == 0)
+        model_holding[slot][west_site] = west_data;
+      if (take[slot] && !reset) begin
+        bank_pending[slot] = 1;
+        bank_pending_site[slot] = west_site;
+        bank_pending_index[slot] = model_count[slot][west_site];
+        bank_pending_data[slot] = west_data;
+      end
+      if (capture_begin[slot]) begin
+        capture_number++;
+        model_capture[slot] = capture_number;
+        model_checked[slot] = 0;
+      end
 
       if (capture_begin[slot])
         model_clean[slot] = !test_mode;
@@ -334,6 +499,21 @@ module capture_compare_tb;
     end
   end
 
+  // read data of captures across test_mode, against each unit's own bank model
+  always @(negedge clock) begin
+    if (pending_across[2]) begin
+      across_compared++;
+      if (pending_wide[2] !== pending_reference[2])
+        across_differing++;
+      if (read_data !== pending_wide[2] || reference_read_data !== pending_reference[2]) begin
+        mismatch($sformatf("read in cycle %0d of slot %0d site %0d index %0d after test_mode: read_data is %h, expected %h, reference %h, expected %h",
+                           pending_cycle[2], pending_slot[2], pending_site[2], pending_index[2], read_data,
+                           pending_wide[2], reference_read_data, pending_reference[2]));
+        across_errors++;
+      end
+    end
+  end
+
   // cycle trace, for debugging
   longint trace_first = -1;
   longint trace_last = -1;
@@ -369,6 +549,13 @@ module capture_compare_tb;
 
   int          reset_left = 0;
   int          test_left = 0;
+
+  // test_mode plans of one capture
+  typedef enum {PLAN_NONE, PLAN_LOCKED, PLAN_PULSES} plan_t;
+
+  plan_t       test_plan = PLAN_NONE;
+  int          plan_slot;
+  int          plan_hold;
   logic        load_pending = 0;
   logic [63:0] load_value;
   logic [1:0]  last_site = '0;
@@ -388,9 +575,23 @@ module capture_compare_tb;
     endcase
   endfunction
 
+  task automatic set_test_mode(logic value);
+    test_mode = value;
+    test_mode_changes++;
+  endtask
+
+  function automatic int pulse_length();
+    case ($urandom_range(0, 9))
+      0, 1, 2, 3: return $urandom_range(1, 60);
+      9:          return $urandom_range(1500, 8000);
+      default:    return $urandom_range(61, 1500);
+    endcase
+  endfunction
+
   task automatic begin_capture(int slot);
     int other = 1 - slot;
     int length;
+    int plan;
 
     if (slot_state[other] == SLOT_CAPTURING && $urandom_range(0, 9) < 7)
       slot_channel[slot] = slot_channel[other];
@@ -409,6 +610,21 @@ module capture_compare_tb;
       0, 1:    length = $urandom_range(1, 7000);
       default: length = $urandom_range(14000, 20000);
     endcase
+
+    // The locked pattern raises test_mode with capture_begin and drops it once every site holds 1,023 samples.
+    // Pulses rise at random through the capture, only while a site waits for its odd sample.
+    plan = $urandom_range(0, 99);
+    if (test_plan == PLAN_NONE && test_left == 0 && !test_mode && plan < 6) begin
+      test_plan = PLAN_LOCKED;
+      plan_slot = slot;
+      plan_hold = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 40);
+      length = $urandom_range(14000, 20000);
+      set_test_mode(1);
+    end else if (test_plan == PLAN_NONE && test_left == 0 && !test_mode && plan < 14) begin
+      test_plan = PLAN_PULSES;
+      plan_slot = slot;
+      pulse_plans++;
+    end
     slot_deadline[slot] = slot_start[slot] + 64'(length);
     slot_period[slot] = $urandom();
 
@@ -522,7 +738,26 @@ module capture_compare_tb;
       west_chan = slot_channel[(active == 2'b11) ? $urandom_range(0, 1) : (active[1] ? 1 : 0)];
     else
       west_chan = 7'($urandom_range(0, CHANNELS - 1));
+
+    // sample 1,023 of the locked pattern waits for test_mode to fall
+    if (test_plan == PLAN_LOCKED && west_chan == slot_channel[plan_slot] &&
+        model_count[plan_slot][west_site] >= WINDOW - 1) begin
+      pick = $urandom_range(0, SITES - 1);
+      west_valid = 0;
+      for (int step = 0; step < SITES; step++)
+        if (!west_valid && model_count[plan_slot][(pick + step) % SITES] < WINDOW - 1) begin
+          west_site = 2'((pick + step) % SITES);
+          west_valid = 1;
+        end
+    end
   endtask
+
+  function automatic logic odd_count(int slot);
+    for (int site = 0; site < SITES; site++)
+      if (model_capturing[slot] && model_count[slot][site] % 2 == 1)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic logic any_odd_count();
     for (int slot = 0; slot < SLOTS; slot++)
@@ -600,18 +835,36 @@ module capture_compare_tb;
       end
       load_pending = load_event;
 
-      // test mode, mostly between captures
-      if (test_left > 0) begin
+      // test mode, mostly between captures or by the plan of one capture
+      if (test_plan == PLAN_LOCKED) begin
+        if (slot_state[plan_slot] != SLOT_CAPTURING) begin
+          set_test_mode(0);
+          test_plan = PLAN_NONE;
+        end else if (model_count[plan_slot][0] >= WINDOW - 1 && model_count[plan_slot][1] >= WINDOW - 1 &&
+                     model_count[plan_slot][2] >= WINDOW - 1 && model_count[plan_slot][3] >= WINDOW - 1) begin
+          if (plan_hold > 0) begin
+            plan_hold--;
+          end else begin
+            set_test_mode(0);
+            test_plan = PLAN_NONE;
+            locked_patterns++;
+          end
+        end
+      end else if (test_left > 0) begin
         test_left--;
-        if (test_left == 0) begin
-          test_mode = 0;
-          test_mode_changes++;
+        if (test_left == 0)
+          set_test_mode(0);
+      end else if (test_plan == PLAN_PULSES) begin
+        if (slot_state[plan_slot] != SLOT_CAPTURING)
+          test_plan = PLAN_NONE;
+        else if ($urandom_range(0, 799) == 0 && odd_count(plan_slot)) begin
+          set_test_mode(1);
+          test_left = pulse_length();
         end
       end else if ((!slot_busy(0) && !slot_busy(1) && $urandom_range(0, 2999) == 0) ||
                    $urandom_range(0, 79999) == 0) begin
-        test_mode = 1;
+        set_test_mode(1);
         test_left = $urandom_range(1, 60);
-        test_mode_changes++;
       end
 
       // job slots
@@ -688,15 +941,23 @@ module capture_compare_tb;
 
     $display("%0d cycles, %0d reads (%0d correlator, %0d free), %0d reads compared (%0d free, %0d to the word of the request before)",
              cycle, reads, correlator_reads, free_reads, reads_compared, free_compared, same_word_compared);
-    $display("%0d captures begun, %0d ended, %0d aborted, %0d complete windows, %0d ended at the deadline with an odd count, %0d excluded for test_mode",
+    $display("%0d captures begun, %0d ended, %0d aborted, %0d complete windows, %0d ended at the deadline with an odd count, %0d saw test_mode 1",
              captures_begun, captures_ended, captures_aborted, windows_complete, odd_ends, captures_excluded);
     $display("%0d jobs, %0d skipped sites, %0d odd offsets, %0d wrapping searches", jobs, skipped_sites, odd_offsets,
              wrapped_searches);
     $display("%0d resets (%0d in mid-pair), %0d loads (%0d at a deadline), %0d test_mode changes", resets,
              resets_mid_pair, loads, loads_at_deadline, test_mode_changes);
     $display("%0d samples taken by both slots, %0d odd-parity pairs across slots", shared_takes, odd_pairs);
-    $display("%0d port mismatches, %0d read mismatches", port_errors, read_errors);
-    if (port_errors != 0 || read_errors != 0 || reads_compared == 0 || windows_complete == 0) begin
+    $display("%0d captures across test_mode checked (%0d sites, %0d locked patterns, %0d with pulses), %0d positions differ between the releases (%0d after a rise, %0d after a fall), %0d kept from before",
+             captures_checked, sites_checked, locked_patterns, pulse_plans, positions_differing, rise_differences,
+             fall_differences, kept_differences);
+    $display("%0d reads of captures across test_mode compared (%0d at a position that differs, %0d on unknown positions skipped)",
+             across_compared, across_differing, across_unknown);
+    $display("%0d port mismatches, %0d read mismatches, %0d mismatches after test_mode, %0d bank model differences out of rule, %0d bank clocks off phase",
+             port_errors, read_errors, across_errors, difference_errors, phase_errors);
+    if (port_errors != 0 || read_errors != 0 || across_errors != 0 || difference_errors != 0 || phase_errors != 0 ||
+        reads_compared == 0 ||
+        windows_complete == 0 || across_compared == 0 || positions_differing == 0) begin
       $display("CAPTURE COMPARE FAIL");
       $error("capture compare failed");
     end else begin
