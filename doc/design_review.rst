@@ -684,7 +684,8 @@ no part in it, against the requirements, the interface specification and release
 database. The reviewer traced each case cycle by cycle through release 1.5's capture unit, correlator and job
 control, ran the reference model on a copy of the test_mode case, read the timer on release 1.5's final netlist at
 SS, and scanned the abstract's north pins. No RTL of the derivative existed during the review. The fixes went into
-the plan and the flow afterwards, and the last column names the check that covers each.
+the plan and the flow afterwards, and the last column names the check that covers each. Figures of the final
+database are from build stamp 91f5f253e359.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +716,8 @@ the plan and the flow afterwards, and the last column names the check that cover
        series with the decode, adding two or three stages.
      - medium
      - The plan gives release 1.5's figure and reads the enables on every layout, with a flag registered in the
-       correlator as the fallback.
+       correlator as the fallback. On the final layout the worst capture gate enable keeps +80.6 ps at SS with
+       sign-off's extraction and ce_in +131.4 ps, so the fallback was not needed.
      - the enable slacks on each routed layout, sign-off's slack check at SS
    * - D3
      - The bank-read drop case was set at the fixed power of a 256x64 bank (2.5 mW). Clocked in every cycle such a
@@ -723,7 +725,9 @@ the plan and the flow afterwards, and the last column names the check that cover
        (2.41%) gives about 2.64% against the goal of 2.7%.
      - medium
      - The case is run at 6.66 mW a bank on the final layout: one bank, three (the most that one cycle opens) and
-       the worst set of four.
+       the worst set of four. A second reviewer's grid run, whose averaged figures equal sign-off's at every
+       terminal, read 1.34%, 1.50% and 1.52% on VDD and 1.18%, 1.30% and 1.31% on VSS, because a wide bank
+       spreads its current over twice the width.
      - the reviewer's grid run of the bank-read cases, sign-off's ir check
    * - D4
      - The plan's table of north pins did not match the abstract: chains 1 to 4 stand over the first two groups,
@@ -734,18 +738,22 @@ the plan and the flow afterwards, and the last column names the check that cover
    * - D5
      - No hold estimate for the holding registers, which drive the macros' write data with no register between.
      - low
-     - The plan states the margin and leaves the padding to the hold repair, within the 6% share.
+     - The plan states the margin and leaves the padding to the hold repair, within the 6% share. On the final
+       layout the SRAM inputs keep 38.6 ps of hold at FF, and hold buffers take 2.96% of the cell area.
      - ``make wide-hold-share``, hold at FF on the SRAM inputs in ``make wide-clock-report``
    * - D6
      - The plan left out the scan chains and the spare cells with 512 more registers.
      - low
-     - The plan gives the chains and the spare columns.
+     - The plan gives the chains and the spare columns. The final layout has 16 chains of 866 to 1,076 flops,
+       shifted through in the scan shift run, and 161 registers more than 60 um from a spare (199 in release
+       1.5), 3 of them new.
      - ``make wide-scan-shift``, ``make wide-check-floorplan`` (scan_chains)
    * - D7
      - A bank count of reads that was the site's two banks together, an estimate that left out the added
        registers' clock, and two derivations of the power goal.
      - low
      - Reworded. The estimate is 109.9 mW, and the plan notes how it differs from the locked goal's derivation.
+       Sign-off reads 108.74 mW.
      - sign-off's power check
    * - D8
      - After scan shift the tag's valid bit holds chain data, so a first request could hit a stale word.
@@ -761,7 +769,8 @@ the plan and the flow afterwards, and the last column names the check that cover
      - Every case held on the plan. The first sample of a capture is always even, a capture that ends with an odd
        count leaves a missing site that neither the correlator nor the engine reads, and a hit needs a request to
        the same word in the cycle before.
-     - the capture compare test
+     - the capture compare test (CAPTURE COMPARE PASS on seeds 1 and 2, and on seeds 3 to 10 in development)
 
-Not checked by the review: the derivative's RTL and layout, hold at FF by the timer, dynamic drop, and the timing of
-the 64-bit 2:1 read mux.
+Not checked by the review: hold at FF by the reviewer's own timer run, dynamic drop, bin and replica banks clocked
+in every cycle in the drop, and the timing of the 64-bit 2:1 read mux, which sign-off's slack check covers with the
+rest of the block.

@@ -2,27 +2,168 @@ Wivenhoe-LMU integration
 ========================
 
 ``lmu`` is the GSM uplink time-difference-of-arrival engine of Wivenhoe-LMU,
-hardened as one flat block in ASAP7. Its datapath and its 42 SRAM macros run on
-core_clk at 1.5 GHz (666.6 ps) in releases 1.2 to 1.5 and 1.35 GHz (740.7 ps)
+hardened as one flat block in ASAP7. Its datapath and its SRAM macros (42, or 26
+from release 1.6) run on core_clk at 1.5 GHz (666.6 ps) in releases 1.2 to 1.6 and 1.35 GHz (740.7 ps)
 in releases 1.0 and 1.1, its AHB-Lite register side runs on hclk at 2.5 ns, and
 every register lies on one of 16 scan chains. The block is handed to chip
 integration as a routed layout with constraints for two modes (func and
 shift), a skew table and the hold-buffer figure. Its function is given in the
 specification and its ports and registers in the interface specification.
 
-The sections Release 1.5, Release 1.4, Release 1.3, 1.5 GHz grade and Release
-1.1 give the figures of releases 1.5, 1.4, 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
+The sections Release 1.6, Release 1.5, Release 1.4, Release 1.3, 1.5 GHz grade
+and Release 1.1 give the figures of releases 1.6, 1.5, 1.4, 1.3, 1.2 and 1.1. Every other figure in this document is release 1.0's
 and comes from its final layout, build stamp f1ef89ebc3cc (the hash of the
 flow's inputs, whose shared scripts have changed since, so that the same DEF now
 carries another stamp), and from the closure run that built and checked it
 (runs/closure.rst). Each section keeps the figures taken from the layout's
 reports in one place, at its end, with the report that gives each of them.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function with the capture buffers in 256x64
+macros, and is the block to integrate. It drops into release 1.5's place: the
+outline (287.172 x 145.800 um), every pin's layer, shape and position, the
+ports, modes, constraints and budgets are release 1.5's. Its macros, cells,
+wires, clock tree and timing models are new (specification, Wide capture
+banks). Its views are built by ``make handoff`` into
+build/lmu_1500_wide/handoff/, and its LEF and Liberty are committed in
+views/lmu_1500_wide/. Everything in the section Release 1.5 holds for release
+1.6 except what this section gives.
+
+Macros, 26 in two rows of 13 against the north and south core edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - release 1.5
+     - release 1.6
+   * - capture banks
+     - 32 fakeram7_256x32
+     - 16 fakeram_256x64
+   * - replica banks
+     - 2 fakeram7_256x32
+     - 2 fakeram7_256x32
+   * - bin banks
+     - 8 fakeram_256x64
+     - 8 fakeram_256x64
+
+The macro area (17,556 um2) and the band between the rows do not change. The
+rows are 251.0 um long and centred in the core, 6 um shorter at each end than
+release 1.5's, and the macros block M1 to M4 only, as before.
+
+One behaviour differs from release 1.5, in test mode: a capture that spans a
+change of test_mode differs in one sample of a site at most for each change,
+the even sample of the pair that straddles it (interface specification, Test
+mode). A report that depends on such a capture can differ from release 1.5's.
+Everything else at the ports is release 1.5's, cycle for cycle.
+
+Power and static drop at SS on the workload, from sign-off's whole run on the
+final database (record Release 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - power, workload
+     - 121.42 mW
+     - 108.74 mW (63.0 mW of it the macros' fixed power)
+   * - static drop, VDD
+     - 6.90 mV, 1.09%
+     - 6.18 mV, 0.98%, at a clock buffer in the band
+   * - static drop, VSS
+     - 6.32 mV, 1.00%
+     - 5.81 mV, 0.92%, at a clock buffer in the band
+   * - bank-read case, worst four capture banks clocked in every cycle, VDD
+     - 2.41%
+     - 1.52%
+
+The bank-read case comes from the design review's grid run (design review,
+Wide capture banks, D3), with each capture bank at 6.67 mW: one bank read
+1.34%, three banks 1.50%.
+
+Clock tree: the core_clk register mean is 277.0 ps at SS, and the port
+registers' mean is 274.9 ps at SS and 162.0 ps at FF (doc/skew_table_wide.rst),
+against release 1.5's 282.0 and 165.9 ps. hclk's registers arrive at 299.0 ps
+at SS and 175.1 ps at FF. The SRAMs are clocked 50.8 to 60.6 ps ahead of the
+registers at SS. core_clk's clock tree path in the Liberty views is 3.6 ps
+shorter at SS (max_clock_tree_path, first entry) and 0.4 ps shorter on its short
+side.
+
+The first entry of each timing table (smallest input slew and load, rise and
+fall) moves by these amounts from release 1.5's views to release 1.6's (``make
+view-changes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - SS (ps)
+     - FF (ps)
+   * - rpt_data, rpt_last
+     - clock-to-output
+     - -16.8 to +12.0
+     - -10.5 to +7.4
+   * - rpt_valid
+     - clock-to-output
+     - -7.8 to -7.0
+     - -6.6 to -6.3
+   * - sout_*
+     - clock-to-output
+     - -43.9 to +42.4
+     - -17.1 to +18.0
+   * - hrdata, hreadyout, hresp
+     - clock-to-output
+     - -5.1 to +87.6
+     - -2.9 to +41.1
+   * - sin_*
+     - setup / hold
+     - -48.0 to +36.1 / -33.5 to +43.6
+     - -18.0 to +11.7 / -12.8 to +15.6
+   * - hwdata, haddr, hsize, hwrite
+     - setup / hold
+     - -191.1 to +212.5 / -100.5 to +47.4
+     - -89.3 to +96.9 / -48.9 to +20.4
+   * - hsel, htrans, hready
+     - setup / hold
+     - -30.2 to +16.3 / -32.1 to -9.6
+     - -11.2 to +3.8 / -14.0 to -4.0
+   * - hresetn, rpt_ready, pps, core_rst_n
+     - setup / hold
+     - -6.4 to +43.8 / -30.5 to +21.5
+     - -3.2 to +21.7 / -16.0 to +9.0
+   * - scan_in, scan_out
+     - setup / hold
+     - -14.9 to +44.4 / -40.7 to +12.5
+     - -6.9 to +17.8 / -16.1 to +8.0
+
+A top closed on release 1.5's views must be timed again on release 1.6's. The
+budgets are unchanged.
+
+Scan chains: 512 registers more (14,068 scan flops). The core_clk chains 0 to 6
+and 8 to 13 hold 866 flops, chains 7 and 14 hold 867, and the hclk chain 15
+holds 1,076. A tester program needs the new netlist's order and responses.
+
+Spare cells, none used: release 1.5's 24 groups in 12 columns and the two port
+groups, 372 cells. 161 registers lie more than 60 um from the nearest NOR2,
+AOI22, OAI22, XOR2 or core_clk spare flop (199 in release 1.5), the farthest at
+66.8 um.
+
+Figures of release 1.6, from the whole sign-off run with ``--record`` on the
+final database (build stamp 91f5f253e359) and the project's reports on it:
+setup +18.0 ps at SS, hold +7.7 ps at FF in both modes, 80,131 standard cells
+of 12,134.9 um2, 4,399 hold buffers (2.96% of the cell area) and SLVT 1.2% of
+the cells.
+
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4's RTL implemented again in a tenth less area, and is
-the block to integrate. Its function, ports, modes, constraints and budgets are
+Release 1.5 is release 1.4's RTL implemented again in a tenth less area, and was
+the block to integrate before release 1.6. Its function, ports, modes, constraints and budgets are
 release 1.4's; its outline, pin positions, cells, wires, clock tree and timing
 models are new (specification, Compact outline). Its views are built by ``make
 handoff`` into build/lmu_1500_compact/handoff/, and its LEF and Liberty are

@@ -1794,5 +1794,20 @@ banks at most (two writes and one read).
 
 The clock schedule stays release 1.5's: the registers follow the latest SRAM
 by an ideal offset of 66 ps, with the SRAM setup and hold uncertainty of the
-repairs and leaf clusters of 50. There are 26 SRAM clock pins instead of 42, so
-the register mean and each SRAM offset are judged again on the final layout.
+repairs. There are 26 SRAM clock pins instead of 42. With release 1.5's leaf
+clusters of 50 the builder put four buffers above each SRAM gate and the
+register mean came to 336.4 ps at the tree. Leaf clusters of up to 60 registers
+within 40 um end those branches a level higher, and the mean is 277.0 ps on the
+routed database (record Wide capture banks of the 1.5 GHz grade, Clock tree).
+
+Layout of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+On the final database sign-off reads 108.74 mW, a static drop of 0.98% on VDD
+and 0.92% on VSS, setup +18.0 ps at SS and hold +7.7 ps at FF. The worst capture
+clock gate enable keeps +80.6 ps of setup at SS and the worst capture ce_in
++131.4 ps. The bank-read case with capture banks clocked in every cycle reads
+1.34% for one bank, 1.50% for three and 1.52% for four. The register mean is
+277.0 ps with SRAM offsets of -60.6 to -50.8 ps, and hold buffers take 2.96% of
+the cell area. The figures of each step are in the record Wide capture banks of the
+1.5 GHz grade.

@@ -40,6 +40,28 @@ the band before the floorplan moved such runs back down::
 
 On the final compact placement every item passes (42 west, 109 east and 126 north pins).
 
+Wide capture banks
+------------------
+
+For release 1.6 the check counts the macros from the capture banks' width (26 with two 256x64 banks a site), maps
+a capture bank to its site by that width, accepts a gap between macro backs only where the flow's settings list
+one, and judges a fixed core by its size in place of the starting utilization. It was run with release 1.6's
+settings on three wrong floorplans. One capture macro of the final floorplan moved 2 um east::
+
+    FAIL pin_channels           channel of 9.00 um at u_capture.g_bank\[2\].u_sram.u_macro; backs -2.00 um apart at u_capture.g_bank\[3\].u_sram.u_macro
+    FAIL keep_outs              0 cells in channels or halos, 11 channels closed, 11 soft blockages at 12 channel mouths
+
+Release 1.5's floorplan (42 macros, four capture banks a site)::
+
+    FAIL macro_rows             capture site 1 bank u_capture.g_bank\[10\].u_sram.u_macro in the north row; ...
+
+Release 1.4's floorplan (another core)::
+
+    FAIL utilization            63.1% of the fixed core of 5238 sites by 524 rows (cells 10951 um2 with scan, macros 17556 um2)
+
+Each exited with 1, and every other item passed. On release 1.6's final floorplan and placement every item passes.
+The damaged DEF is not kept in the repository.
+
 Not checked
 -----------
 

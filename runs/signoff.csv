@@ -79,6 +79,22 @@ lmu_1500_status,setup_slack_ns,0.025091
 lmu_1500_status,synth_cells,69754
 lmu_1500_status,timed_endpoints,58504
 lmu_1500_status,wire_length_um,544226
+lmu_1500_wide,bench_correlation_cycles,3101
+lmu_1500_wide,bench_lanes,29
+lmu_1500_wide,cell_area_um2,12178.7
+lmu_1500_wide,core_area_um2,40017.9
+lmu_1500_wide,correlation_cycles_at_24_lanes,3747.04
+lmu_1500_wide,die_area_um2,41869.7
+lmu_1500_wide,excepted_endpoints,1933
+lmu_1500_wide,exceptions,13
+lmu_1500_wide,hold_slack_ns,0.007749
+lmu_1500_wide,max_delays_ns,2.4332
+lmu_1500_wide,period_ns,0.6666
+lmu_1500_wide,power_mw,108.738
+lmu_1500_wide,setup_slack_ns,0.01799
+lmu_1500_wide,synth_cells,71639
+lmu_1500_wide,timed_endpoints,60323
+lmu_1500_wide,wire_length_um,540334
 lmu_offset,bench_correlation_cycles,3101
 lmu_offset,bench_lanes,29
 lmu_offset,cell_area_um2,11382.6

@@ -74,7 +74,7 @@ summary() {
     compare-mutants) grep -cE '^pass mutant' "$2" | sed 's/$/ spoiled copies fail the capture compare test/' ;;
     survivor-19) grep -E '^CAPTURE ' "$2" | sed 's/$/ on survivor 19, as required/' ;;
     replica-test) grep -E '^REPLICA ' "$2" | tail -1 ;;
-    source) tail -1 "$2" ;;
+    source) grep -E 'sources equal' "$2" | tail -1 ;;
     replica-mutant) grep -E '^[0-9]+ port mismatches' "$2" | sed 's/$/, so the test fails on survivor 6/' ;;
     *) tail -1 "$2" ;;
   esac
