@@ -1767,8 +1767,15 @@ Two gaps between capture groups, under the north pins at 92.9 um and under
 core_clk, were tried instead. They cost 4.1 points of row density at placement
 (70.4% against 66.3%) and gave no placed slack, because the macros block M1 to
 M4 only and the north pins reach the band on M5 over them, as in release 1.5.
-With the centred row the channel of site 3 in slot 1 lies under pps, scan_clk,
-test_mode and scan_en, and every other north pin crosses a macro.
+With the centred row the channel of site 3 in slot 1 (156.1 to 163.1 um) lies
+under core_rst_n, pps, scan_clk, test_mode and scan_en, two other channels under
+scan chains 4 and 6, and the replica bank's channel under scan_out[10]. Every
+other north pin crosses a macro.
+
+The broadcast root is the read data register. Every capture group lies west of
+the replica banks, so the placer puts the root in the band among them: on the
+final layout it stands at about (91, 68) um, and the farthest group register is
+108 um away (Manhattan distance of the means), against 122 um in release 1.5.
 
 The holding and word registers are placed at the channel mouths, and the 12
 spare columns stay spread over the core as in release 1.5. The scan chains take

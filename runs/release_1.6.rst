@@ -91,5 +91,86 @@ Releases 1.0 to 1.4
 -------------------
 
 The shared flow scripts (flow/setup.tcl, flow/floorplan.tcl) gained release 1.6's settings, each off for the earlier
-releases, so the inputs of every earlier release's floorplan stage changed. Release 1.5's routed DEF rebuilt byte
-for byte in the working copy's sign-off run above.
+releases, so the inputs of every earlier release's floorplan stage changed, and no earlier release kept its inputs
+unchanged. Release 1.5's routed DEF rebuilt byte for byte in the working copy's sign-off run above, and ``make gds
+offset grade status lp`` rebuilt releases 1.0 to 1.4 in the working copy in 7 minutes, each routed DEF byte for
+byte the released one:
+
+=========  ============================  ========
+release    routed DEF                    md5
+=========  ============================  ========
+1.0        build/lmu/final/lmu.def        6194b142
+1.1        build/lmu_offset/final         ef72c969
+1.2        build/lmu_1500/final           6165819a
+1.3        build/lmu_1500_status/final    1bb1e8bd
+1.4        build/lmu_1500_lp/final        05fbea24
+=========  ============================  ========
+
+Release run of ccfe876
+----------------------
+
+A fresh clone of ccfe876 beside the project's working folder, with an empty build folder, ran on 2026-12-25 on eight
+threads. ``make signoff SIGNOFF_FLAGS=--release`` took 29 minutes, releases 1.5 and 1.6 built side by side in 149
+seconds. The clone gave the working copy's layout (build stamp 91f5f253e359, routed DEF md5 7f48be8f) and rebuilt
+release 1.5's routed DEF, the start of the frozen outline and pins check, byte for byte (md5 aad5e605). What it
+printed::
+
+    pass layout           149 s  routed: setup wns 15.4 ps  tns 0.0 ps  hold wns 8.4 ps  tns 0.0 ps; ECO: no miss:
+                                 the routed database passes unchanged
+    pass views             31 s  LEF and Liberty of the final database in build/lmu_1500_wide/handoff
+    pass signoff         1035 s  SIGNOFF PASS lmu_1500_wide: 31 passed; not applicable: antenna, levels, faults
+    pass routed             5 s  check_routed: pass
+    pass slack             19 s  check_slack: pass
+    pass clock-report       1 s  clock plan: pass pass skew_table: doc/skew_table_wide.rst equals the table of this
+                                 database
+    pass hold-share         2 s  hold buffers 4399, 359.1 um2 of 12134.9 um2 standard-cell area, 2.96% (limit 6.0%)
+    pass floorplan          3 s  PASS: 0 of the checks failed on build/lmu_1500_wide/floorplan.def PASS: 0 of the
+                                 checks failed on build/lmu_1500_wide/place.def
+    pass scan-shift         3 s  1204 cycles shifted, 0 chains failed SCAN SHIFT PASS
+    pass xprop              8 s  xprop rtl: pass xprop synth: pass xprop route: pass
+    pass equivalence       25 s  Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+    pass source             1 s  the sources equal release 1.4's patched copy outside lmu_capture.sv
+    pass gate-test          1 s  cycles 200000, gate open in 72721, macro clock edges 72721 and 72721, mismatches 0
+                                 GATE PASS
+    pass random-starts     99 s  6 runs passed
+    pass lane-test          1 s  LANE PASS
+    pass capture-test       5 s  CAPTURE PASS
+    pass capture-compare   65 s  CAPTURE COMPARE PASS on seeds 1 2
+    pass compare-mutants  285 s  6 spoiled copies fail the capture compare test
+    pass survivor-19        3 s  CAPTURE FAIL on survivor 19, as required
+    pass replica-test       2 s  REPLICA PASS
+    pass replica-mutant     2 s  0 port mismatches, 39 older operand mismatches, so the test fails on survivor 6
+    signoff: pass
+
+Under the release bars the record is compared as well (``PASS record 18 of 18 items passed``), and the figures
+equal the working copy's.
+
+``make handoff`` then built and read back every view of release 1.6's database in 1.3 minutes, with 40 pass lines
+and no FAIL; the Liberty models lie within 0.66 ps of the flat block.
+
+Repeat runs under the release bars
+----------------------------------
+
+The second ``signoff run signoff/lmu_1500_wide.toml --release`` on the same build ended SIGNOFF FAIL on one check,
+and so did a third run on an otherwise idle machine (18 minutes each)::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 29 (all): .../lmu_capture.sv:342: u_capture.read_swap stuck at 1 in
+                  'group_read[group] & read_swap', in the logic of u_capture.group_data
+    SIGNOFF FAIL lmu_1500_wide (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+Every other check passed, the record among them. CI on ccfe876 in a fresh clone with an empty HOME, which ran at
+the same time as the second run, failed in the same way on its function step (39 steps passed, 1 failed, 18
+minutes). The general draw of these three runs differs from that of the working copy's run and of the release run
+above in one mutant: u_replica.current[7] stuck at 0, which the testbench catches, is replaced by
+u_capture.read_swap stuck at 1 as mutant 29. Five function runs of the same commit afterwards (in the working copy,
+in the release clone and in two further clones, with and without the bench and coverage) drew the first set again
+and passed at 26 of 30. Sign-off states that its draw follows each expression's text, and none of the inputs
+differed, so the draw is taken as a fault of the sign-off command: signoff/pending holds the row with its reason,
+which begins with 'tool:'.
+
+The new survivor changes no port. The correlator's capture reads step by one within a group, so a request to the
+word held by the capture unit is always to the other half of it, and the swap that the mutant forces is taken
+anyway. The capture compare test issues free reads that repeat an index and fails on it (``make
+wide-capture-compare-mutants``, which now runs it as survivor_29 with the other six spoiled copies).

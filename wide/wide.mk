@@ -131,15 +131,16 @@ wide-capture-compare: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_R
 
 # spoiled copies, each one line from the good file, on which the test must fail: the word swap never taken, the
 # holding register loaded on odd samples, the tag blind to the site, writes let through in test mode; and sign-off's
-# survivors 15 (capture bank 8's clock gate on the inverted clock) and 24 (bit 17 of slot 1's holding register of
-# site 3 stuck at 0)
-WIDE_MUTANTS := swap holding tag test_write survivor_15 survivor_24
+# survivors 15 (capture bank 8's clock gate on the inverted clock), 24 (bit 17 of slot 1's holding register of site 3
+# stuck at 0) and 29 (the swap taken on every hit, which the correlator's reads never show)
+WIDE_MUTANTS := swap holding tag test_write survivor_15 survivor_24 survivor_29
 wide_mutant_file_test_write := $(WIDE_CAPTURE_WRAPPER)
 wide_mutant_edit_swap := s/read_swap <= read_index\[0\] ^ tag_index\[0\];/read_swap <= 1'b0;/
 wide_mutant_edit_holding := s/(west_site == 2'(site)) \& ~site_count\[slot\]\[0\]) begin/(west_site == 2'(site)) \& site_count[slot][0]) begin/
 wide_mutant_edit_tag := s/ \& (read_site == tag_site)//
 wide_mutant_edit_test_write := s/\.ce_in  (enable \& ~test_mode),/.ce_in  (enable \& (~test_mode | write)),/
 wide_mutant_edit_survivor_15 := s/\.clock     (clock),/.clock     ((bank == 8) ? ~clock : clock),/
+wide_mutant_edit_survivor_29 := s/end else if (group_read\[group\] \& read_swap) begin/end else if (group_read[group] \& 1'b1) begin/
 wide_mutant_edit_survivor_24 := s/even_sample\[slot\]\[site\] <= west_data;/even_sample[slot][site] <= west_data \& ~(((slot == 1) \&\& (site == 3)) ? 32'h00020000 : 32'h0);/
 
 wide-capture-compare-mutants: wide-source compact-source $(CELL_MODELS) $(WIDE_COMPARE_REFERENCE)
