@@ -174,3 +174,15 @@ The new survivor changes no port. The correlator's capture reads step by one wit
 word held by the capture unit is always to the other half of it, and the swap that the mutant forces is taken
 anyway. The capture compare test issues free reads that repeat an index and fails on it (``make
 wide-capture-compare-mutants``, which now runs it as survivor_29 with the other six spoiled copies).
+
+CI
+--
+
+CI of 1c13948 (the record commit, with the row in signoff/pending) in a fresh clone beside the working folder, with
+an empty HOME, passed in 18 minutes::
+
+    ci: 40 passed, 0 open, 0 failed
+
+Its function step drew the second set again (survivor 29, u_capture.read_swap stuck at 1) and ended ``SIGNOFF
+PARTIAL ... open: mutants``, which the pending row allows. CI now builds release 1.6's flow at full size in place
+of release 1.5's, and runs the capture compare test with its seven spoiled copies.
