@@ -6,6 +6,9 @@ WIDE := build/lmu_1500_wide
 WIDE_SOURCE := $(WIDE)/src
 WIDE_DESIGN := wide/design.json
 WIDE_PATCH := wide/capture.patch
+WIDE_BENCH_PATCH := wide/bench.patch
+WIDE_FOLLOW_ON := $(sort $(wildcard wide/tests/cases/*/*.hex))
+WIDE_FOLLOW_ON_RUNS := $(sort $(notdir $(patsubst %/,%,$(dir $(WIDE_FOLLOW_ON)))))
 WIDE_VARIABLES := BUILD=$(WIDE) DESIGN=$(WIDE_DESIGN) RTL_INCLUDE=$(WIDE_SOURCE)/rtl \
 	FUNC_SDC=constraints/lmu_1500/func.sdc FLOW_SETUP=flow/lmu_1500_wide/setup.tcl \
 	FLOW_GRADE_FILES="$(wildcard flow/lmu_1500/*.tcl flow/lmu_1500_wide/*.tcl) views/lmu_1500_compact/lmu.lef" \
@@ -23,15 +26,18 @@ wide:
 	$(MAKE) --no-print-directory wide-source
 	$(wide_make) gds
 
-# release 1.5's sources, bench and cases, then the capture patch
+# release 1.5's sources, bench and cases, then the capture patch, the bench patch and the follow-on cases, which
+# go to follow_on beside the cases of their run
 wide-source: $(WIDE)/source.done
 $(WIDE)/source.sum: $(COMPACT)/source.done FORCE
-	$(call stamp,$(COMPACT)/source.sum $(WIDE_PATCH),wide source)
+	$(call stamp,$(COMPACT)/source.sum $(WIDE_PATCH) $(WIDE_BENCH_PATCH) $(WIDE_FOLLOW_ON),wide source $(WIDE_FOLLOW_ON))
 $(WIDE)/source.done: $(WIDE)/source.sum
 	rm -rf $(WIDE_SOURCE)
 	mkdir -p $(WIDE_SOURCE)
 	cp -r $(COMPACT_SOURCE)/. $(WIDE_SOURCE)/
 	patch -s -d $(WIDE_SOURCE) -p1 < $(WIDE_PATCH)
+	patch -s -d $(WIDE_SOURCE) -p1 < $(WIDE_BENCH_PATCH)
+	$(foreach run,$(WIDE_FOLLOW_ON_RUNS),cp -r wide/tests/cases/$(run) $(WIDE_SOURCE)/tests/cases/$(run)/follow_on;)
 	touch $@
 
 # the abstracts that sign-off's rebuilt check compares with views/lmu_1500_wide, and their committed copies
@@ -54,8 +60,9 @@ endif
 wide-%: wide-source
 	$(wide_make) $*
 
-# runs from random starts of the design's registers: release 1.4's runs, on the derivative
-WIDE_RANDOM_RUNS := $(LP_RANDOM_RUNS)
+# runs from random starts of the design's registers: release 1.4's runs and the two with follow-on parts, on the
+# derivative
+WIDE_RANDOM_RUNS := $(LP_RANDOM_RUNS) products:19 timebase:23
 ifeq ($(BUILD),$(WIDE))
 wide-random-starts: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)
@@ -77,10 +84,10 @@ wide-random-starts: wide-source
 endif
 
 # the units that the capture patch leaves alone run their tests on release 1.4's copy, which must equal this one
-# outside the capture unit
+# outside the capture unit, the testbench and its follow-on cases
 wide-unchanged: wide-source lp-source
-	diff -r -x lmu_capture.sv $(LP_SOURCE) $(WIDE_SOURCE)
-	@echo "the sources equal release 1.4's patched copy outside lmu_capture.sv"
+	diff -r -x lmu_capture.sv -x lmu_tb.sv -x follow_on $(LP_SOURCE) $(WIDE_SOURCE)
+	@echo "the sources equal release 1.4's patched copy outside lmu_capture.sv, lmu_tb.sv and the follow-on cases"
 
 # the grade's time compare test on the derivative's capture unit
 WIDE_CAPTURE_TEST_FILES := $(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(addprefix $(WIDE_SOURCE)/rtl/, \
@@ -161,11 +168,12 @@ wide-capture-compare-mutants: wide-source compact-source $(CELL_MODELS) $(WIDE_C
 
 # sign-off's survivor 19 (bit 32 of slot 1's start time stuck at 1 in the start compare) fails the grade's capture
 # test on the derivative's unit
+wide_mutant_edit_survivor_19 := s/> slot_start\[slot\]\[16 \* piece +: 16\];/> (slot_start[slot][16 * piece +: 16] | 16'((slot == 1) \&\& (piece == 2)));/
+
 wide-survivor-19: wide-source $(CELL_MODELS)
 	@mkdir -p $(WIDE)/checks
 	sed "s/\.test_mode      (1'b0),/&\n    .scan_en        (1'b0),/" grade/tests/capture_tb.sv > $(WIDE)/checks/capture_tb.sv
-	sed "s/> slot_start\[slot\]\[16 \* piece +: 16\];/> (slot_start[slot][16 * piece +: 16] | 16'((slot == 1) \&\& (piece == 2)));/" \
-		$(WIDE_CAPTURE_UNIT) > $(WIDE)/checks/mutant_survivor_19.sv
+	sed "$(wide_mutant_edit_survivor_19)" $(WIDE_CAPTURE_UNIT) > $(WIDE)/checks/mutant_survivor_19.sv
 	@test "$$(diff $(WIDE_CAPTURE_UNIT) $(WIDE)/checks/mutant_survivor_19.sv | grep -c '^<')" -eq 1 || \
 		{ echo "the survivor 19 edit does not change exactly one line"; exit 1; }
 	$(call simulate,capture_tb,$(filter-out $(WIDE_CAPTURE_UNIT),$(WIDE_CAPTURE_TEST_FILES)) \
@@ -174,3 +182,54 @@ wide-survivor-19: wide-source $(CELL_MODELS)
 	test $$status -ne 0 && grep -q '^CAPTURE FAIL' $(WIDE)/checks/capture_survivor_19.log
 
 .PHONY: wide-capture-compare wide-capture-compare-mutants wide-survivor-19
+
+# the follow-on cases as committed against a fresh run of their generator on the source copy
+WIDE_FRESH_CASES := $(WIDE)/checks/follow_on_cases
+
+wide-follow-on-cases: wide-source
+	@mkdir -p $(WIDE)/checks
+	rm -rf $(WIDE_FRESH_CASES)
+	python3 wide/tests/gen_cases.py --source $(WIDE_SOURCE) --out $(WIDE_FRESH_CASES) > $(WIDE)/checks/follow_on_cases.log
+	diff -r wide/tests/cases $(WIDE_FRESH_CASES)
+	@echo "the committed follow-on cases equal a fresh run of wide/tests/gen_cases.py"
+
+# the runs with follow-on parts on the good RTL, where each must pass, and on a spoiled copy of the capture unit for
+# each of sign-off's survivors that a follow-on part catches, where its run must fail: 19 (bit 32 of slot 1's start
+# time stuck at 1 in the start compare) in timebase and 24 (bit 17 of slot 1's holding register of site 3 stuck at
+# 0) in products
+WIDE_BENCH_MUTANTS := survivor_19:timebase survivor_24:products
+bench_passes = test $$? -eq 0 && grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+ifeq ($(BUILD),$(WIDE))
+wide-bench-mutants: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for run in $(WIDE_FOLLOW_ON_RUNS); do \
+		log=$(CHECKS)/bench_good_$$run.log; \
+		$(call simulate,lmu_tb,$(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram7_256x32.sv \
+			$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(RTL_FILES) $(WIDE_SOURCE)/tb/lmu_tb.sv \
+			+test=$$run +cases=$(WIDE_SOURCE)/tests/cases +period_ns=0.6666,$$log); \
+		if $(call bench_passes,$$log); then echo "pass $$run on the good RTL"; \
+		else echo "FAIL $$run on the good RTL ($$log)"; status=1; fi; \
+	done; \
+	$(foreach entry,$(WIDE_BENCH_MUTANTS), \
+		mutant=$(word 1,$(subst :, ,$(entry))); run=$(word 2,$(subst :, ,$(entry))); \
+		copy=$(CHECKS)/bench_$$mutant/lmu_capture.sv; log=$(CHECKS)/bench_$$mutant.log; \
+		mkdir -p $$(dirname $$copy); \
+		sed "$(wide_mutant_edit_$(word 1,$(subst :, ,$(entry))))" $(WIDE_CAPTURE_UNIT) > $$copy; \
+		if test "$$(diff $(WIDE_CAPTURE_UNIT) $$copy | grep -c '^<')" -ne 1; then \
+			echo "FAIL $$mutant: the edit does not change exactly one line of $(WIDE_CAPTURE_UNIT)"; status=1; \
+		else \
+			$(call simulate,lmu_tb,$(CELL_MODELS) $(WIDE_SOURCE)/tests/models/fakeram7_256x32.sv \
+				$(WIDE_SOURCE)/tests/models/fakeram_256x64.sv $(patsubst $(WIDE_CAPTURE_UNIT),$$copy,$(RTL_FILES)) \
+				$(WIDE_SOURCE)/tb/lmu_tb.sv +test=$$run +cases=$(WIDE_SOURCE)/tests/cases +period_ns=0.6666,$$log); \
+			if $(call bench_passes,$$log); then echo "FAIL $$mutant: $$run passes on it"; status=1; \
+			else echo "pass $$mutant: $$run fails on it, $$(grep -m 1 '^MISMATCH' $$log)"; fi; \
+		fi;) \
+	exit $$status
+else
+wide-bench-mutants: wide-source
+	$(wide_make) wide-bench-mutants
+endif
+
+.PHONY: wide-follow-on-cases wide-bench-mutants

@@ -148,7 +148,7 @@ module capture_compare_tb;
   int     phase_errors = 0;
 
   // Each macro's clock must rise with core_clk. A gate that took the inverted clock would clock its macro on the
-  // falling edge, which gives the same data in a run without delays.
+  // falling edge, which gives the same data for a lone access but not for two in consecutive cycles.
   for (genvar bank = 0; bank < 2 * SLOTS * SITES; bank++) begin : g_phase
     always @(posedge dut.g_bank[bank].u_sram.macro_clock) begin
       if (clock !== 1'b1) begin
