@@ -36,7 +36,7 @@ step cases bash -c 'python3 tests/gen_cases.py > /dev/null && git diff --exit-co
 # CI keeps every release's function and builds release 1.6's flow at full size.
 
 # releases 1.0 to 1.3: lock, design, bench and coverage of each copy, the grade's unit tests and release 1.3's random
-# starts (mutants run on release 1.6's copy, which holds the same testbench)
+# starts (the mutants of releases 1.0 to 1.5 are left to their release runs)
 step function signoff run signoff/lmu.toml --only lock,design,bench,coverage --out build/signoff-function -j 8
 step offset-source make offset-source
 step offset-function signoff run signoff/lmu_offset.toml --only lock,design,bench,coverage \
@@ -80,6 +80,8 @@ wide_function=$!
 step wide-capture make wide-capture-test
 step wide-compare make wide-capture-compare
 step wide-compare-mutants make wide-capture-compare-mutants
+step wide-bench-cases make wide-follow-on-cases
+step wide-bench-mutants make wide-bench-mutants
 step wide-flow make wide
 step wide-routed make wide-check-routed
 step wide-slack make wide-check-slack

@@ -165,6 +165,8 @@ if [ "$design" = lmu_1500_wide ]; then
   step capture-compare make wide-capture-compare
   step compare-mutants make wide-capture-compare-mutants
   step survivor-19 make wide-survivor-19
+  step bench-cases make wide-follow-on-cases
+  step bench-mutants make wide-bench-mutants
   step replica-test make lp-replica-test
   step replica-mutant make lp-replica-mutant
 fi

@@ -194,10 +194,10 @@ wide-follow-on-cases: wide-source
 	@echo "the committed follow-on cases equal a fresh run of wide/tests/gen_cases.py"
 
 # the runs with follow-on parts on the good RTL, where each must pass, and on a spoiled copy of the capture unit for
-# each of sign-off's survivors that a follow-on part catches, where its run must fail: 19 (bit 32 of slot 1's start
-# time stuck at 1 in the start compare) in timebase and 24 (bit 17 of slot 1's holding register of site 3 stuck at
-# 0) in products
-WIDE_BENCH_MUTANTS := survivor_19:timebase survivor_24:products
+# each of sign-off's survivors that a follow-on part catches, where its run must fail: 15 (capture bank 8's clock
+# gate on the inverted clock) in products, 19 (bit 32 of slot 1's start time stuck at 1 in the start compare) in
+# timebase and 24 (bit 17 of slot 1's holding register of site 3 stuck at 0) in products
+WIDE_BENCH_MUTANTS := survivor_15:products survivor_19:timebase survivor_24:products
 bench_passes = test $$? -eq 0 && grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
 ifeq ($(BUILD),$(WIDE))

@@ -146,11 +146,59 @@ def shows_every_fault(pool, views):
     return True
 
 
-def small_stream(pool, rng, length, searches, label):
-    """Small random samples, drawn again until every search of the stream shows every fault."""
+def small_draw(rng, length):
+    amplitude = rng.choice((2, 3))
+    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(length)]
+
+
+# capture bank 8 on the inverted clock
+# Sign-off's survivor 15 clocks bank 8 (slot 1, site 0, samples 0 to 511) half a cycle early. A macro is read only
+# when a request leaves the tagged word, so bank 8 is read in two consecutive cycles only where a group starts on an
+# odd index f with f + 1 below 512. The first read then returns the second's word, and lane 0 takes x(f + 2) in
+# place of x(f) against r(0), which moves bin L0 of that group alone.
+
+EARLY_BATCH = 4 * WORKERS
+EARLY_ROUNDS = 400
+
+
+def early_bank_moves(window, search):
+    """Whether the early bank moves the arrival or a flag of slot 1's site 0, which has an interpolated arrival."""
+    bins = model.correlate(window, search["replica"], search["offset"])
+    early = list(bins)
+    first_i, first_q = search["replica"][0]
+    for base in range(0, model.LAGS, cases.LANES):
+        index = search["offset"] + base
+        if index % 2 == 1 and index + 1 < 512:
+            delta_i = window[index + 2][0] - window[index][0]
+            delta_q = window[index + 2][1] - window[index][1]
+            real, imag = early[base]
+            early[base] = (real + delta_i * first_i + delta_q * first_q, imag + delta_q * first_i - delta_i * first_q)
+    good, moved = [model.leading_edge(values, search["gains"], model.site_shift(values), search["thr"], 0,
+                                      search["offset"]) for values in (bins, early)]
+    if good["k"] == 0 or good["weak"]:
+        return False
+    return (good["a"], good["weak"], good["edge"]) != (moved["a"], moved["weak"], moved["edge"])
+
+
+def early_bank_draw(pool, rng, length, first, search, label):
+    """The first of the small draws, taken in fixed batches, whose window from first shows the early bank."""
+    for _ in range(EARLY_ROUNDS):
+        streams = [small_draw(rng, length) for _ in range(EARLY_BATCH)]
+        windows = [stream[first:first + model.WINDOW] for stream in streams]
+        for stream, moved in zip(streams, pool.map(early_bank_moves, windows, [search] * EARLY_BATCH)):
+            if moved:
+                return stream
+    raise AssertionError("%s: no stream in %d draws shows the early bank" % (label, EARLY_ROUNDS * EARLY_BATCH))
+
+
+def small_stream(pool, rng, length, searches, label, slot_one=None):
+    """Small random samples, drawn again until every search of the stream shows every fault. With slot_one, the
+    index of the search whose job stands in slot 1, the draws of site 0 must also show the early bank."""
     for _ in range(ATTEMPTS):
-        amplitude = rng.choice((2, 3))
-        stream = [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(length)]
+        if slot_one is None:
+            stream = small_draw(rng, length)
+        else:
+            stream = early_bank_draw(pool, rng, length, *searches[slot_one], label)
         if shows_every_fault(pool, [(stream[first:first + model.WINDOW], search) for first, search in searches]):
             return stream
     raise AssertionError("%s: no stream in %d draws shows every fault" % (label, ATTEMPTS))
@@ -186,9 +234,11 @@ def run_products(pool):
             pair.append((index, first, dict(replica=replica, gains=model.gains(model.autocorrelation(replica)),
                                             thr=thr)))
 
+        # the earlier job of a pair takes slot 0, so the later one stands in slot 1
         for site in range(4):
             searches = [(first, dict(search, offset=offsets[epoch][site])) for _, first, search in pair]
-            stream = small_stream(pool, rng, length, searches, "epoch %d site %d" % (epoch, site))
+            stream = small_stream(pool, rng, length, searches, "epoch %d site %d" % (epoch, site),
+                                  slot_one=1 if site == 0 else None)
             cycles = [begin + positions[epoch][site] + 4 * n for n in range(length)]
             run.stream(epoch, channel, site, cycles, stream)
             for index, first, _ in pair:
