@@ -82,6 +82,7 @@ step wide-compare make wide-capture-compare
 step wide-compare-mutants make wide-capture-compare-mutants
 step wide-bench-cases make wide-follow-on-cases
 step wide-bench-mutants make wide-bench-mutants
+step wide-read-order make wide-read-order-proof
 step wide-flow make wide
 step wide-routed make wide-check-routed
 step wide-slack make wide-check-slack

@@ -167,6 +167,7 @@ if [ "$design" = lmu_1500_wide ]; then
   step survivor-19 make wide-survivor-19
   step bench-cases make wide-follow-on-cases
   step bench-mutants make wide-bench-mutants
+  step read-order make wide-read-order-proof
   step replica-test make lp-replica-test
   step replica-mutant make lp-replica-mutant
 fi

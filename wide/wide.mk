@@ -233,3 +233,32 @@ wide-bench-mutants: wide-source
 endif
 
 .PHONY: wide-follow-on-cases wide-bench-mutants
+
+# the correlator never requests the capture word of the cycle before with the same index, which is why no port shows
+# sign-off's survivor 29 (the swap taken on every held read): a k-induction proof on the correlator with the lanes
+# stubbed, from a reset and with a job started only when no site is left to read; without that start rule the proof
+# must fail with a trace from the reset
+WIDE_READ_ORDER := $(WIDE)/checks/read_order
+read_order_sby = printf '%s\n' '[options]' 'mode prove' 'depth $(2)' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	'read_slang -D FORMAL --top lmu_correlator lmu_pkg.sv stubs.sv lmu_correlator.sv' 'prep -top lmu_correlator' '' \
+	'[files]' $(abspath $(WIDE_SOURCE)/rtl/lmu_pkg.sv) $(abspath wide/formal/stubs.sv) $(1)/lmu_correlator.sv > $(1)/read_order.sby
+
+wide-read-order-proof: wide-source
+	rm -rf $(WIDE_READ_ORDER)
+	mkdir -p $(WIDE_READ_ORDER)/proof $(WIDE_READ_ORDER)/no_start_rule
+	test "$$(tail -n 1 $(WIDE_SOURCE)/rtl/lmu_correlator.sv)" = endmodule
+	sed '$$d' $(WIDE_SOURCE)/rtl/lmu_correlator.sv | cat - wide/formal/read_order.sv > $(WIDE_READ_ORDER)/proof/lmu_correlator.sv
+	sed "s/assume (read_sites == '0);/;/" $(WIDE_READ_ORDER)/proof/lmu_correlator.sv > $(WIDE_READ_ORDER)/no_start_rule/lmu_correlator.sv
+	test "$$(diff $(WIDE_READ_ORDER)/proof/lmu_correlator.sv $(WIDE_READ_ORDER)/no_start_rule/lmu_correlator.sv | grep -c '^<')" -eq 1
+	@$(call read_order_sby,$(abspath $(WIDE_READ_ORDER)/proof),4)
+	@$(call read_order_sby,$(abspath $(WIDE_READ_ORDER)/no_start_rule),8)
+	@cd $(WIDE_READ_ORDER)/proof && sby -f read_order.sby > ../proof.log 2>&1; \
+	status=$$?; grep -E 'summary: (successful|failed|engine)|DONE' ../proof.log; \
+	test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' ../proof.log || { echo "FAIL: the read order is not proved"; exit 1; }
+	@cd $(WIDE_READ_ORDER)/no_start_rule && sby -f read_order.sby > ../no_start_rule.log 2>&1; \
+	status=$$?; grep -E 'for basecase|DONE' ../no_start_rule.log; \
+	test $$status -ne 0 && grep -q 'returned FAIL for basecase' ../no_start_rule.log || \
+		{ echo "FAIL: no trace breaks the read order without the start rule"; exit 1; }
+	@echo "read order proved; without the start rule the proof fails, as it must"
+
+.PHONY: wide-read-order-proof
