@@ -31,6 +31,9 @@ build/lmu_1500_wide/handoff/, and its LEF and Liberty are committed in
 views/lmu_1500_wide/. Everything in the section Release 1.5 holds for release
 1.6 except what this section gives.
 
+Release 1.6.1 changes only the testbench and its cases. Its RTL, database,
+GDS and views are release 1.6's, and what this section gives holds for it.
+
 Macros, 26 in two rows of 13 against the north and south core edges:
 
 .. list-table::
