@@ -53,6 +53,7 @@ release_1.5.rst        whole sign-off   +14.1      0           +12.2     none   
 wide_1500.rst          first, routed    +2.5       0           +8.8      none        0      12,312
 wide_1500.rst          final, ECO       +15.4      0           +8.4      none        0      12,135
 release_1.6.rst        whole sign-off   +18.0      0           +7.7      none        0      12,179
+release_1.6.1.rst      whole sign-off   +18.0      0           +7.7      none        0      12,179
 =====================  ===============  =========  ==========  ========  ==========  =====  ===========
 
 Rows up to the first routing use 24 lanes. The two rows before the last three are the second session's layout
@@ -82,10 +83,12 @@ under the release bars (runs/release_1.4.1.rst). The last five rows are release 
 (runs/area_1500.rst): the first compact layout after its ECO stage, the 77% trial outline, the final database in
 the flow's reading, the whole sign-off run with ``--record`` in the working copy, SIGNOFF PASS at 41,870 um2,
 121.42 mW and 1.09% of static drop, and the release run of commit acdb018 from a fresh clone, SIGNOFF PASS under
-the release bars (runs/release_1.5.rst). The last three rows are release 1.6, the wide capture banks
+the release bars (runs/release_1.5.rst). The three rows before the last are release 1.6, the wide capture banks
 (runs/wide_1500.rst): the first layout with release 1.5's clock tree after routing, the final database in the
 flow's reading, and the whole sign-off run with ``--record`` in the working copy, SIGNOFF PASS at 108.74 mW and
-0.98% of static drop (runs/release_1.6.rst).
+0.98% of static drop (runs/release_1.6.rst). The last row is release 1.6.1, release 1.6's database with a wider
+testbench: the release run of commit 662aedf from a fresh clone, SIGNOFF PASS under the release bars with the
+mutants check at 29 of 30 (runs/release_1.6.1.rst).
 ``floorplan_check.rst`` and
 ``early.rst`` record the floorplan check on a damaged layout and the early
 sign-off runs.

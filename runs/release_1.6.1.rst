@@ -151,3 +151,77 @@ Working copy
 Coverage is 100% of lines and 99.6% of branches, as before. Every run passes on the synthesized and the routed
 netlist from three random starts and from all ones. ``make wide-random-starts`` passes the six runs of release 1.4
 and products and timebase from random starts.
+
+Release run of 662aedf
+----------------------
+
+A fresh clone of 662aedf beside the project's working folder, with an empty build folder, ran on 2026-12-25 on
+eight threads. ``make signoff SIGNOFF_FLAGS=--release`` took 34 minutes. The clone rebuilt release 1.6's routed DEF
+(md5 7f48be8f) and release 1.5's (md5 aad5e605) byte for byte. What it printed::
+
+    pass layout           166 s  routed: setup wns 15.4 ps  tns 0.0 ps  hold wns 8.4 ps  tns 0.0 ps; ECO: no miss:
+                                 the routed database passes unchanged
+    pass views             32 s  LEF and Liberty of the final database in build/lmu_1500_wide/handoff
+    pass signoff         1186 s  SIGNOFF PASS lmu_1500_wide: 31 passed; not applicable: antenna, levels, faults
+    pass routed             4 s  check_routed: pass
+    pass slack             17 s  check_slack: pass
+    pass clock-report       2 s  clock plan: pass pass skew_table: doc/skew_table_wide.rst equals the table of this
+                                 database
+    pass hold-share         1 s  hold buffers 4399, 359.1 um2 of 12134.9 um2 standard-cell area, 2.96% (limit 6.0%)
+    pass floorplan          3 s  PASS: 0 of the checks failed on build/lmu_1500_wide/floorplan.def PASS: 0 of the
+                                 checks failed on build/lmu_1500_wide/place.def
+    pass scan-shift         3 s  1204 cycles shifted, 0 chains failed SCAN SHIFT PASS
+    pass xprop             10 s  xprop rtl: pass xprop synth: pass xprop route: pass
+    pass equivalence       34 s  Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+    pass source             1 s  the sources equal release 1.4's patched copy outside lmu_capture.sv, lmu_tb.sv and
+                                 the follow-on cases
+    pass gate-test          2 s  cycles 200000, gate open in 72721, macro clock edges 72721 and 72721, mismatches 0
+                                 GATE PASS
+    pass random-starts    137 s  8 runs passed
+    pass lane-test          0 s  LANE PASS
+    pass capture-test       3 s  CAPTURE PASS
+    pass capture-compare   33 s  CAPTURE COMPARE PASS on seeds 1 2
+    pass compare-mutants  346 s  7 spoiled copies fail the capture compare test
+    pass survivor-19        3 s  CAPTURE FAIL on survivor 19, as required
+    pass bench-cases       41 s  make[1]: Leaving directory '/work/rel161'
+    pass bench-mutants     26 s  make[1]: Leaving directory '/work/rel161'
+    pass read-order         2 s  make[1]: Leaving directory '/work/rel161'
+    pass replica-test       1 s  REPLICA PASS
+    pass replica-mutant     1 s  0 port mismatches, 39 older operand mismatches, so the test fails on survivor 6
+    signoff: pass
+
+The three new steps printed the last line of make's output in place of their own; their logs end with the
+committed follow-on cases equal to a fresh generator run, three spoiled copies failing the follow-on runs, and the
+read order proved with its run without the start rule failing. The script now prints these lines. From sign-off's
+run::
+
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       18 of 18 items passed
+
+The run took draw A; its one survivor is 6. The bench took 18.7 s of simulation (release 1.6: 17.9 s). Power
+(108.74 mW), drop, setup (+18.0 ps at SS), hold (+7.7 ps at FF) and every other figure equal release 1.6's.
+
+``make handoff`` then built and read back every view in 1.2 minutes, with 40 pass lines and no FAIL; the Liberty
+models lie within 0.66 ps of the flat block.
+
+Repeat runs under the release bars
+----------------------------------
+
+Two more ``signoff run signoff/lmu_1500_wide.toml --release`` runs on the same build, one after the other on an
+otherwise idle machine, each gave SIGNOFF PASS lmu_1500_wide with 31 checks (22 and 20 minutes):
+
+======  =====  ==============  =========  ========
+run     draw   general         control    verdict
+======  =====  ==============  =========  ========
+first   A      29 of 30 (6)    20 of 20   PASS
+second  A      29 of 30 (6)    20 of 20   PASS
+third   A      29 of 30 (6)    20 of 20   PASS
+======  =====  ==============  =========  ========
+
+All three took draw A. Draw B on the same testbench gave 28 of 30 in the working copy's run 7 above, with survivors
+6 and 29, so a run that takes it passes too.

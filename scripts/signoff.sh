@@ -73,6 +73,9 @@ summary() {
     capture-compare) grep -E '^CAPTURE COMPARE ' "$2" | tail -1 ;;
     compare-mutants) grep -cE '^pass mutant' "$2" | sed 's/$/ spoiled copies fail the capture compare test/' ;;
     survivor-19) grep -E '^CAPTURE ' "$2" | sed 's/$/ on survivor 19, as required/' ;;
+    bench-cases) grep -E 'follow-on cases' "$2" | tail -1 ;;
+    bench-mutants) grep -cE '^pass survivor' "$2" | sed 's/$/ spoiled copies fail the follow-on runs/' ;;
+    read-order) grep -E '^read order' "$2" | tail -1 ;;
     replica-test) grep -E '^REPLICA ' "$2" | tail -1 ;;
     source) grep -E 'sources equal' "$2" | tail -1 ;;
     replica-mutant) grep -E '^[0-9]+ port mismatches' "$2" | sed 's/$/, so the test fails on survivor 6/' ;;
