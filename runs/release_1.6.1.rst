@@ -225,3 +225,14 @@ third   A      29 of 30 (6)    20 of 20   PASS
 
 All three took draw A. Draw B on the same testbench gave 28 of 30 in the working copy's run 7 above, with survivors
 6 and 29, so a run that takes it passes too.
+
+CI
+--
+
+CI of 7083283 (the record commit above, whose only change to a script is the summary lines of make signoff) in a
+fresh clone beside the working folder, with an empty HOME, passed in 21 minutes::
+
+    ci: 43 passed, 0 open, 0 failed
+
+Its function step of release 1.6.1 took draw A and passed the mutants check at 29 of 30, and the new steps (the
+follow-on cases against their generator, the follow-on runs on spoiled copies, the read order proof) passed.
