@@ -82,10 +82,11 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 
 # plain constraints by mode
 # The driving cell is written without its library, which would tie the file to the slow corner.
-foreach mode {func shift} {
+# The first line names the constraint file that the build read for the mode.
+foreach mode {func shift} source [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
     set sdc $handoff/lmu_$mode.sdc
     write_sdc -mode $mode $sdc
-    restamp $sdc "# written by scripts/handoff_layout.tcl from constraints/$mode.sdc on the final database" \
+    restamp $sdc "# written by scripts/handoff_layout.tcl from $source on the final database" \
         {{(set_driving_cell) -library \S+} {\1}}
 }
 puts "wrote the abstract, the netlists and the constraints of both modes"
