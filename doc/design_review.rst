@@ -701,8 +701,8 @@ database are from build stamp 91f5f253e359.
        interface's Test mode section names it, and the locked test_mode case runs it: samples 0 to 1,022 of each
        site are captured with test_mode 1 and sample 1,023 with test_mode 0. Release 1.5 writes sample 1,023 alone,
        release 1.6 the whole last word, so sample 1,022 reaches the bank. The reports of that case stay equal
-       (reference model), so the locked testbench passes on the case's data. The opposite change, between an even
-       and an odd sample, drops an even sample taken with test_mode 0.
+       (reference model), so the locked testbench passes on the case's data. The opposite change, between the write
+       cycles of an even and an odd sample, drops the even sample that release 1.5 writes with test_mode 0.
      - medium
      - The difference is kept, because matching release 1.5 would need a read before the write of a split pair
        and, for a rise of test_mode, a write in test mode. The specification (Wide capture banks, Test mode) and

@@ -63,7 +63,9 @@ mode). A report that depends on such a capture can differ from release 1.5's.
 Everything else at the ports is release 1.5's, cycle for cycle.
 
 Power and static drop at SS on the workload, from sign-off's whole run on the
-final database (record Release 1.6):
+final database (record Release 1.6). 70.50 mW of the power is the macros',
+from their typical view, which serves both corners, and the drop spreads that
+power over the grid:
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +73,16 @@ final database (record Release 1.6):
    * - figure
      - release 1.5
      - release 1.6
-   * - power, workload
+   * - power, workload, estimate
      - 121.42 mW
      - 108.74 mW (63.0 mW of it the macros' fixed power)
-   * - static drop, VDD
+   * - static drop, VDD, estimate
      - 6.90 mV, 1.09%
      - 6.18 mV, 0.98%, at a clock buffer in the band
-   * - static drop, VSS
+   * - static drop, VSS, estimate
      - 6.32 mV, 1.00%
      - 5.81 mV, 0.92%, at a clock buffer in the band
-   * - bank-read case, worst four capture banks clocked in every cycle, VDD
+   * - bank-read case, worst four capture banks clocked in every cycle, VDD, estimate
      - 2.41%
      - 1.52%
 
@@ -158,7 +160,8 @@ AOI22, OAI22, XOR2 or core_clk spare flop (199 in release 1.5), the farthest at
 
 Figures of release 1.6, from the whole sign-off run with ``--record`` on the
 final database (build stamp 91f5f253e359) and the project's reports on it:
-setup +18.0 ps at SS, hold +7.7 ps at FF in both modes, 80,131 standard cells
+setup +18.0 ps at SS and hold +7.7 ps at FF in both modes (estimates, as the
+SRAM arcs at both corners come from the macros' typical view), 80,131 standard cells
 of 12,134.9 um2, 4,399 hold buffers (2.96% of the cell area) and SLVT 1.2% of
 the cells.
 
@@ -1170,7 +1173,8 @@ three clock ports, test_mode and scan_en, and at every output.
 pps and core_rst_n are asynchronous. Each enters a three-flop synchroniser on
 core_clk, and the wire to its first stage is held within one core_clk period.
 hresetn reaches the core_clk domain only as a flag through a synchroniser. No
-input port reaches an output port without passing a register, in either mode.
+input port reaches an output port without passing a register, in either mode,
+apart from scan_en, which gates every scan_out.
 
 The west sample bus carries a sample in every cycle in which sin_valid is 1 and
 has no backpressure. The east bus repeats the data, site, channel and valid
@@ -1196,7 +1200,8 @@ hresetn is timed as an input of hclk.
 pps counts on its rising edge. The edge is seen in the cycle that begins at the
 third rising core_clk edge after pps rises, and the count of that cycle is
 stamped (specification, Timebase). A pps that is high across a core reset gives
-no edge. The specification sets no minimum pulse width for pps.
+no edge. pps must stay high, and low before it rises, for at least two periods
+of the core's clock (scan_clk while test_mode is 1).
 
 Resets
 ------

@@ -46,7 +46,8 @@ Ports
      - 1
      - async
      - north
-     - GPS 1PPS, rising edge counts
+     - GPS 1PPS, rising edge counts; high, and low before it rises, for at
+       least two periods of the core's clock (scan_clk while test_mode is 1)
    * - ``sin_data``
      - in
      - 32
@@ -301,7 +302,7 @@ every search starts at the window's first sample and arrivals are at most 9,151.
      - PERIOD
      - RW
      - 0
-     - Ts, sample period in cycles with 16 fraction bits
+     - 31:0 Ts, sample period in cycles with 16 fraction bits
    * - 0x018
      - THRESHOLD
      - RW
@@ -311,7 +312,7 @@ every search starts at the window's first sample and arrivals are at most 9,151.
      - MIN_PEAK
      - RW
      - 0
-     - min_peak, in units of 65,536 of the peak's squared modulus
+     - 31:0 min_peak, in units of 65,536 of the peak's squared modulus
    * - 0x020 to 0x02C
      - BURST0 to BURST3
      - RW
@@ -436,8 +437,8 @@ STATUS:
        the core's last status refresh
 
 Bits 0 to 2 are the host side's own state, and a read whose address phase is
-in the data phase of a submit or LOAD_ARM write still sees them as they were
-before it. Bits 3 to 16 and PPS_LO and PPS_HI are a copy of the core's status,
+in the data phase of a submit or LOAD_ARM write still sees them without that
+write's effect. Bits 3 to 16 and PPS_LO and PPS_HI are a copy of the core's status,
 refreshed by the status handshake. REPORT_WAITING is the copy of rpt_valid.
 The core loads a holding register as it raises the status request, and the
 host copies that register in the cycle after its synchroniser shows the
@@ -461,7 +462,8 @@ register that the holding register samples, so REPORT_WAITING takes at most
 path takes at most 12 hclk and 9 core_clk cycles, and 12 hclk and 8 core_clk
 cycles for REPORT_WAITING, even when every synchroniser takes one cycle more.
 That is 14.7 and 14.4 hclk cycles at 740.7 ps, and 14.4 and 14.1 hclk cycles
-at 666.6 ps.
+at 666.6 ps. Across a change of test_mode the 16 cycles are counted on the
+clock that the host side runs on, scan_clk while test_mode is 1.
 
 REPORT_WAITING shows rpt_valid as it was when the request of the last refresh
 rose. A value that rpt_valid keeps for 16 hclk cycles or more is seen by every
@@ -501,6 +503,9 @@ ERROR:
      - BAD_OFFSET
      - a submit with a search offset above 289
 
+A read of ERROR whose address phase is in the data phase of a SUBMIT or
+LOAD_ARM write sees the bits that the write sets.
+
 Handshakes
 ----------
 
@@ -521,10 +526,12 @@ No port accepts a transfer while the logic behind it is in reset.
 
 Core reset (core_rst_n low). The core domain returns to its reset state: every
 job in flight is abandoned and sends no report, reports in the FIFO and the
-skid buffer are dropped, the count returns to 0, an armed load value is
-cleared, and the report counter returns to 0. While it lasts, samples are not
-captured, sout_valid and rpt_valid are 0, and a submit gets an ERROR response
-once the flag has reached hclk. A descriptor or load value that the core has
+skid buffer are dropped, the count and the pps stamp return to 0, an armed
+load value is cleared, and the report counter returns to 0. While it lasts,
+samples are not captured, sout_valid and rpt_valid are 0 after its first cycle,
+and a submit gets an ERROR response once the flag has reached hclk. In the
+first cycle in which the core reset acts, rpt_valid, rpt_data and rpt_last still
+show the stream as it was, and a word taken in that cycle is sent. A descriptor or load value that the core has
 not acknowledged is dropped by the host, which sets ERROR bit 3. The register
 file keeps its contents.
 
@@ -597,12 +604,13 @@ is 1 depends on data that is not defined. Only its job id, its load, late and
 missing flags and the fields that these flags set to 0 are defined then.
 
 From release 1.6 a capture bank word holds two consecutive samples of a site and
-is written once, with its odd sample. A pair whose two samples fall on either
-side of a change of test_mode is therefore written whole when its odd sample is
-taken with test_mode 0, and not at all otherwise, where earlier releases wrote
-the one sample taken with test_mode 0. A capture that spans a change of
-test_mode differs from earlier releases in one sample of a site at most for
-each change.
+is written once, after its odd sample. A pair is written whole when test_mode is
+0 in its write cycle, two cycles of the core's clock after its odd sample is on
+the west bus, and not at all otherwise. Earlier releases wrote each sample
+alone on the same rule, so of a pair split by a change of test_mode they wrote
+the one sample that was written with test_mode 0. A capture that spans a
+change of test_mode differs from earlier releases in one sample of a site at
+most for each change.
 
 test_mode may change only between bus transfers and while core_clk, hclk and
 scan_clk are all low, so that neither clock mux passes a short pulse. The logic

@@ -71,8 +71,8 @@ flags).
 Jobs are accepted in the order in which descriptors arrive, and every later
 step keeps that order. A descriptor is taken from the host interface when a
 slot is free. The replica unit builds one replica at a time, oldest job first,
-in 2,919 cycles, so jobs follow each other at most every 2,919 cycles even when
-every site is missing.
+in 2,919 cycles, so jobs follow each other no more often than every 2,919
+cycles; jobs whose sites are all missing follow each other every 2,921 cycles.
 The correlator takes the oldest job in flight once its capture and replica are
 both complete and a bin buffer is free. It waits for that job even when a
 younger job's capture has ended first, so reports keep the acceptance order. When the correlator finishes a job, the job
@@ -122,8 +122,9 @@ Capture
 
 The sample time of a sample is the count in the cycle in which the sample is on
 the west bus with sin_valid high. A job in slot s captures, for each site, the
-first 1,024 samples of its channel whose sample time is at or after the job's
-start time and before its deadline. Sample n of site i goes to bank n / 256 of
+first 1,024 samples of its channel that reach the west bus after the core has
+taken the job's descriptor and whose sample time is at or after the job's start
+time and before its deadline. Sample n of site i goes to bank n / 256 of
 site i in capture buffer s, at word n mod 256. When both slots capture the same
 channel, one sample is written to both buffers in the same cycle.
 
@@ -236,7 +237,8 @@ is an arithmetic shift. With n the position of that OR's highest one plus one
 (zero when the OR is zero), the site's shift is s = max(0, n - 17).
 
 At 24 lanes a site takes 6 groups of 615 cycles, 3,690 cycles, plus 2 cycles
-of pipeline fill and 11 cycles a job, against the specification's limit of 4,000 cycles, which scales as 4,000 x
+of pipeline fill and 11 cycles once a job, so a job of n sites that are not
+missing takes n (591 G + 144) + 13 cycles, against the specification's limit of 4,000 cycles, which scales as 4,000 x
 24 / LANES.
 
 Leading edge
@@ -709,8 +711,9 @@ fix. Latency is in core_clk cycles as the rest of the block sees it.
 The pass-through stays exactly 4 cycles, and the read latencies that the
 correlator and engine see from the capture, replica and bin banks are unchanged.
 A site's sweep still takes 591 G + 144 cycles, 3,099 at 29 lanes and 3,690 at
-24, plus 2 cycles of pipeline fill, so the throughput goal holds at 24 lanes as
-before. LANES stays 29: the trial shows no reason to change it, since the lane
+24, plus 2 cycles of pipeline fill and 11 cycles once a job, so a job of n
+sites that are not missing takes n (591 G + 144) + 13 cycles, and the throughput
+goal holds at 24 lanes as before. LANES stays 29: the trial shows no reason to change it, since the lane
 class is closed by the accumulator split at any lane count. The engine's peak,
 edge and early passes each end one cycle later, so a site's leading-edge work
 takes 3 more cycles and a report leaves 12 cycles later at most. Every RTL
@@ -1636,10 +1639,10 @@ Test mode
 While test_mode is 1 the wrapper holds the macro enable off as before, so no
 bank is written or read and the earlier contents stay. The interface
 specification lets test_mode change while a job captures (Test mode), and one
-case then differs from release 1.5: a pair whose two samples are taken on
-either side of the change. The word is written whole when the odd sample is
-taken with test_mode 0, and not at all when it is taken with test_mode 1. Release
-1.5 wrote the one sample of the pair that was taken with test_mode 0. A job
+case then differs from release 1.5: a pair split by the change. A pair is
+written whole when test_mode is 0 in its write cycle, two cycles of the core's
+clock after its odd sample is on the west bus, and not at all otherwise. Release
+1.5 wrote the one sample of the pair that was written with test_mode 0. A job
 whose capture spans a change of test_mode therefore differs from release 1.5 in
 one sample of a site at most for each change, the even sample of the pair that
 straddles it. The locked test_mode case falls to test_mode 0 before the last
@@ -1811,7 +1814,8 @@ Layout of the release
 ~~~~~~~~~~~~~~~~~~~~~
 
 On the final database sign-off reads 108.74 mW, a static drop of 0.98% on VDD
-and 0.92% on VSS, setup +18.0 ps at SS and hold +7.7 ps at FF. The worst capture
+and 0.92% on VSS, setup +18.0 ps at SS and hold +7.7 ps at FF, estimates on the
+SRAM macros' typical view. The worst capture
 clock gate enable keeps +80.6 ps of setup at SS and the worst capture ce_in
 +131.4 ps. The bank-read case with capture banks clocked in every cycle reads
 1.34% for one bank, 1.50% for three and 1.52% for four. The register mean is
